@@ -62,6 +62,16 @@ Lost flags after an overflow
    seed 11) and requires 2. The run also checks that ``HOLD`` was released in mid-line. Mutant 99 writes that
    pixel into the end-of-frame entry instead and leaves one flag.
 
+In capture mode ``res_data[3:0]`` carry the four scan chains' outputs on the
+routed netlist, through the scan-out muxes that scan insertion adds (the RTL and
+the synthesized netlist have none, see the interface's mode table). The bench
+therefore checks a byte sent while ``test_mode`` is high on ``res_data[7:4]``
+alone, and fails a line or read-back packet whose checksum or value it cannot
+see. The cut line of the write-back check is sent in capture mode, so its
+even pixels' labels are not compared. The kills of 2, 12, 26, 100 and 99 were
+repeated on the RTL with this bench, each mutant applied by hand, and all five
+still fail.
+
 The stays of the first two checks are placed on exact clk edges. A run requested from ``scan_en`` just after a
 clk edge reaches the bank macros' first March write 16 edges later, and ``bist_done`` rises 20,506 edges after
 the request. The bench fails if the run length differs. The ``bist_faults`` run passes with seeds 1 to 13 and

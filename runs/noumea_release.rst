@@ -168,8 +168,12 @@ Setup and hold met in func and bist at every corner (+0.308 ns setup at slow,
 enable inputs of the tile logic. Bank 8's clock slew left the electrical list,
 8 slew pins at slow remain (3.17 ns), and the clocks, DRC (AFil.g2) and goals
 items are as in the release run. The netlist simulation failed in bench run
-bist_faults, which was strengthened after the release run: its edge-exact
-stays fail on the final netlist (163 errors) though the RTL bench passes.
+bist_faults, which was strengthened after the release run (163 errors) though
+the RTL bench passes. The cause was not the stays' timing: the routed netlist
+drives ``res_data[3:0]`` from the scan chains in capture mode, and the
+strengthened run compared the whole packet sent in that mode. With the bench
+checking those bytes on ``res_data[7:4]``, ``signoff --only gatesim`` passed
+all 22 bench items on the release and the ``noumea_e4`` netlists.
 ``record`` failed since the run was not recorded.
 
 Hand-off

@@ -272,7 +272,11 @@ module noumea_tb;
 
   // ------------------------------------------------------------------
   // result link receiver
+  // While test_mode is high, res_data[3:0] carry the scan outputs of chains 0 to 3 (scan-out
+  // muxes that only the netlist has), so a byte taken then keeps res_data[7:4] alone. Its hidden
+  // bits are stored as 0 and are 0 in packet_masks.
   logic [7:0] packet_bytes [0:161];
+  logic [7:0] packet_masks [0:161];
   int packet_count = 0;
   int packet_length = 0;
   bit receiver_abort = 1'b0;
@@ -281,6 +285,7 @@ module noumea_tb;
   int end_packets = 0;
   int readback_packets = 0;
   int readbacks_since_line = 0;
+  int capture_bytes = 0;
   bit lines_open = 1'b0;
   int most_readbacks_between_lines = 0;
   logic [7:0] readback_addresses [$];
@@ -318,14 +323,34 @@ module noumea_tb;
       bist_settle_until = $realtime + nanoseconds;
   endfunction
 
+  // a hidden low nibble prints as ?
+  function automatic string show_byte(input logic [7:0] value, input logic [7:0] mask);
+    if (mask == 8'hFF)
+      return $sformatf("%02x", value);
+    return $sformatf("%1x?", value[7:4]);
+  endfunction
+
   function automatic void dump_packet(input int length);
     string text;
     for (int row = 0; row < length; row += 32) begin
       text = "";
       for (int i = row; i < row + 32 && i < length; i++)
-        text = {text, $sformatf("%02x ", packet_bytes[i])};
+        text = {text, show_byte(packet_bytes[i], packet_masks[i]), " "};
       $display("    received %3d: %s", row, text);
     end
+  endfunction
+
+  // byte i of the packet against an expected value, on the bits seen
+  function automatic bit byte_matches(input int i, input logic [7:0] value);
+    return (value & packet_masks[i]) == packet_bytes[i];
+  endfunction
+
+  function automatic int hidden_bytes(input int length);
+    int count = 0;
+    for (int i = 0; i < length; i++)
+      if (packet_masks[i] != 8'hFF)
+        count++;
+    return count;
   endfunction
 
   // find a later record for line y, in this frame or, for line 0, in the next one
@@ -335,7 +360,7 @@ module noumea_tb;
     while (expected[index][31:24] != RECORD_REGISTER && expected[index][31:24] != RECORD_END) begin
       if (expected[index][31:24] == RECORD_FRAME && y != 0)
         return -1;
-      if ((expected[index][31:24] == RECORD_LINE || expected[index][31:24] == RECORD_CUT_LINE) && int'(expected[index][7:0]) == y)
+      if ((expected[index][31:24] == RECORD_LINE || expected[index][31:24] == RECORD_CUT_LINE) && byte_matches(1, expected[index][7:0]))
         return index;
       index += record_length(index);
     end
@@ -355,9 +380,9 @@ module noumea_tb;
     for (int i = 0; i < 162; i++)
       checksum = fnv1a_step(checksum, packet_bytes[i]);
 
-    // count labelled pixels, code 7 aside
+    // count labelled pixels, code 7 and hidden labels aside
     for (int i = 2; i < 162; i++) begin
-      if (packet_bytes[i][2:0] != 3'd7)
+      if (packet_masks[i][0] && packet_bytes[i][2:0] != 3'd7)
         labels_scored++;
       if (packet_bytes[i][6:4] != 3'd7)
         labels_scored++;
@@ -372,8 +397,13 @@ module noumea_tb;
       skip_frame_markers();
       case (expected_tag())
         RECORD_LINE: begin
-          if (expected[expected_index][7:0] == y[7:0]) begin
-            if (expected[expected_index + 1] != checksum) begin
+          if (byte_matches(1, expected[expected_index][7:0])) begin
+            if (hidden_bytes(162) != 0) begin
+              fail($sformatf("line packet y=%0d of frame %0d sent in capture mode, where its checksum cannot be checked",
+                             y, expected_frame));
+              if (errors <= MAX_PRINTED_ERRORS)
+                dump_packet(162);
+            end else if (expected[expected_index + 1] != checksum) begin
               fail($sformatf("line packet y=%0d of frame %0d: checksum 0x%08x, expected 0x%08x (bytes: python3 model/generate_cases.py --dump %s %0d %0d)",
                              y, expected_frame, checksum, expected[expected_index + 1], test_name, expected_frame, y));
               if (errors <= MAX_PRINTED_ERRORS)
@@ -399,18 +429,18 @@ module noumea_tb;
           expected_index += 2;
         end
         RECORD_CUT_LINE: begin
-          if (expected[expected_index][7:0] == y[7:0]) begin
+          if (byte_matches(1, expected[expected_index][7:0])) begin
             // labels match the model up to the cut, code 7 after it
             fill_from = 160;
             for (int i = 0; i < 160; i += 2)
-              if (packet_bytes[2 + i] == 8'h77 && packet_bytes[3 + i] == 8'h77 && fill_from == 160)
+              if (byte_matches(2 + i, 8'h77) && byte_matches(3 + i, 8'h77) && fill_from == 160)
                 fill_from = i;
             matched = 1'b1;
             for (int i = 0; i < 160; i++) begin
               expected_byte = expected[expected_index + 1 + i / 4][31 - 8 * (i % 4) -: 8];
-              if (i < fill_from && packet_bytes[2 + i] != expected_byte)
+              if (i < fill_from && !byte_matches(2 + i, expected_byte))
                 matched = 1'b0;
-              if (i >= fill_from && packet_bytes[2 + i] != 8'h77)
+              if (i >= fill_from && !byte_matches(2 + i, 8'h77))
                 matched = 1'b0;
             end
             if (!matched) begin
@@ -419,7 +449,9 @@ module noumea_tb;
               if (errors <= MAX_PRINTED_ERRORS)
                 dump_packet(162);
             end
-            note($sformatf("cut line %0d of frame %0d: code-7 fill from pixel %0d", y, expected_frame, 2 * fill_from));
+            note($sformatf("cut line %0d of frame %0d: code-7 fill from pixel %0d%s", y, expected_frame, 2 * fill_from,
+                           hidden_bytes(162) == 0 ? "" :
+                           $sformatf(", %0d bytes sent in capture mode checked on res_data[7:4]", hidden_bytes(162))));
             cut_lines_seen++;
             last_cut_time = $realtime;
             lines_checked++;
@@ -440,6 +472,7 @@ module noumea_tb;
 
   function automatic void check_end_packet();
     logic [7:0] expected_byte;
+    logic [7:0] status;
     int mismatches;
     string text;
 
@@ -455,7 +488,8 @@ module noumea_tb;
     end
 
     if (expected_tag() != RECORD_END_OF_FRAME) begin
-      fail($sformatf("end-of-frame packet (frame number %0d) received, expected %s", packet_bytes[1], describe_expected()));
+      fail($sformatf("end-of-frame packet (frame number 0x%s) received, expected %s", show_byte(packet_bytes[1], packet_masks[1]),
+                     describe_expected()));
       dump_packet(45);
       return;
     end
@@ -464,22 +498,25 @@ module noumea_tb;
     text = "";
     for (int i = 0; i < 45; i++) begin
       expected_byte = expected[expected_index + 1 + i / 4][31 - 8 * (i % 4) -: 8];
-      if (packet_bytes[i] != expected_byte) begin
+      if (!byte_matches(i, expected_byte)) begin
         mismatches++;
-        text = {text, $sformatf(" byte %0d: 0x%02x expected 0x%02x;", i, packet_bytes[i], expected_byte)};
+        text = {text, $sformatf(" byte %0d: 0x%s expected 0x%02x;", i, show_byte(packet_bytes[i], packet_masks[i]),
+                                expected_byte)};
       end
     end
     if (mismatches != 0) begin
       fail($sformatf("end-of-frame packet of frame %0d differs in %0d bytes:%s", expected_frame, mismatches, text));
       dump_packet(45);
     end
-    note($sformatf("end of frame %0d: frame number %0d, status 0x%02x, offset %0d",
-                   expected_frame, packet_bytes[1], packet_bytes[2], $signed({packet_bytes[3], packet_bytes[4]})));
-    expected_index += 13;
+    note($sformatf("end of frame %0d: frame number %0d, status 0x%02x, offset %0d%s",
+                   expected_frame, packet_bytes[1], packet_bytes[2], $signed({packet_bytes[3], packet_bytes[4]}),
+                   hidden_bytes(45) == 0 ? "" : ", sent in capture mode with low nibbles read as 0"));
 
-    // alarm pin follows a complete frame's packet
-    if (packet_bytes[2][0])
-      alarm_expected = packet_bytes[2][3];
+    // alarm pin follows a complete frame's packet, from the model's status where it is hidden
+    status = packet_masks[2] == 8'hFF ? packet_bytes[2] : expected[expected_index + 1][15:8];
+    if (status[0])
+      alarm_expected = status[3];
+    expected_index += 13;
     frame_end_open = 1'b0;
     settle_status_pins(STATUS_SETTLE_NS, 1'b0);
 
@@ -490,12 +527,15 @@ module noumea_tb;
   endfunction
 
   function automatic void handle_packet();
-    case (packet_bytes[0])
-      8'h4C: check_line_packet();
-      8'h45: check_end_packet();
-      8'h52: begin
+    case (packet_length)
+      162: check_line_packet();
+      45: check_end_packet();
+      6: begin
         readback_packets++;
         readbacks_since_line++;
+        if (hidden_bytes(6) != 0)
+          fail($sformatf("read-back of register 0x%s sent in capture mode, where its value cannot be checked",
+                         show_byte(packet_bytes[1], packet_masks[1])));
         readback_addresses.push_back(packet_bytes[1]);
         readback_values.push_back({packet_bytes[2], packet_bytes[3], packet_bytes[4], packet_bytes[5]});
       end
@@ -503,7 +543,33 @@ module noumea_tb;
     endcase
   endfunction
 
+  // In capture mode 0x4? starts an end-of-frame packet if the expected stream names one next,
+  // else a line packet. A wrong choice fails the packet's own check.
+  function automatic int packet_start_length(input logic [7:0] value, input logic [7:0] mask);
+    int index;
+
+    if (mask == 8'hFF) begin
+      case (value)
+        8'h4C: return 162;
+        8'h45: return 45;
+        8'h52: return 6;
+        default: return 0;
+      endcase
+    end
+
+    index = expected_index;
+    while (expected[index][31:24] == RECORD_FRAME)
+      index++;
+    case (value[7:4])
+      4'h4: return expected[index][31:24] == RECORD_END_OF_FRAME ? 45 : 162;
+      4'h5: return 6;
+      default: return 0;
+    endcase
+  endfunction
+
   always @(posedge res_clk) begin
+    logic [7:0] mask;
+
     if (receiver_abort) begin
       if (packet_count != 0)
         note($sformatf("receiver drops %0d bytes of a packet cut by a reset", packet_count));
@@ -511,18 +577,18 @@ module noumea_tb;
       receiver_abort = 1'b0;
     end
     if (rst_n && res_valid && $realtime >= receiver_from) begin
+      mask = test_mode ? 8'hF0 : 8'hFF;
+      if (test_mode)
+        capture_bytes++;
       if (packet_count == 0) begin
-        case (res_data)
-          8'h4C: packet_length = 162;
-          8'h45: packet_length = 45;
-          8'h52: packet_length = 6;
-          default: packet_length = 0;
-        endcase
+        packet_length = packet_start_length(res_data, mask);
         if (packet_length == 0)
-          fail($sformatf("result byte 0x%02x does not start a packet (expected %s)", res_data, describe_expected()));
+          fail($sformatf("result byte 0x%s does not start a packet (expected %s)", show_byte(res_data, mask),
+                         describe_expected()));
       end
       if (packet_length != 0) begin
-        packet_bytes[packet_count] = res_data;
+        packet_bytes[packet_count] = res_data & mask;
+        packet_masks[packet_count] = mask;
         packet_count++;
         if (packet_count == packet_length) begin
           handle_packet();
@@ -979,6 +1045,7 @@ module noumea_tb;
              test_name, seed, line_packets, lines_checked, cut_lines_seen, end_packets, readback_packets, errors);
     $display("SUMMARY result pins: %0d res_clk rises checked, %0d of them after a data change, %0d quiet after a result link reset",
              result_rises_checked, result_changes_checked, link_quiet_checks);
+    $display("SUMMARY result bytes in capture mode: %0d, checked on res_data[7:4]", capture_bytes);
     $display("SUMMARY status pins: checked in %0d clk cycles", status_samples);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1850,7 +1917,8 @@ module noumea_tb;
     // to 79 of bank 0. Under HOLD the first pixels of the next frame's line wait in the full
     // sensor FIFO, and they are taken in a capture-mode stay, where the macro enables are held
     // low, so rows 0 to 7 keep those zeros. A run that skips the E0 writes of rows 0 to 300 then
-    // reads the zeros that the engine wrote in E1 and passes.
+    // reads the zeros that the engine wrote in E1 and passes. The line's packet leaves in the
+    // same stay and is checked on res_data[7:4], which carry the odd pixels' labels and the fill.
     write_register(REG_MODEL_CFG, 32'h0008_0233);
     read_register(REG_FRAME_COUNT, frames);
     expect_initializing_line(2, frames[7:0]);
