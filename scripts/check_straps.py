@@ -280,9 +280,16 @@ for current_file in current_files:
                 continue
             pair = tuple(sorted((layer0, layer1), key=lambda name: routing.index(name) if name in routing else -1))
             cut = cut_between.get(pair)
-            entry = via_array(cut, (x0 + x1) // 2, (y0 + y1) // 2) if cut else None
+            # Look for the array at the segment's middle, then at its ends
+            # The IR solver joins a cut to the nodes of both layers, and on the
+            # west ring those lie 7.56 um apart, so the cut can sit at one end.
+            entry = None
+            for x, y in (((x0 + x1) // 2, (y0 + y1) // 2), (x0, y0), (x1, y1)) if cut else ():
+                entry = via_array(cut, x, y)
+                if entry is not None:
+                    break
             if entry is None:
-                reason = f"no {cut} array within 2 um" if cut else f"no single cut layer joins {layer0} and {layer1}"
+                reason = f"no {cut} array within 2 um of its middle or ends" if cut else f"no single cut layer joins {layer0} and {layer1}"
                 unmatched.append((amperes, row, reason))
                 continue
             entry[5] += amperes

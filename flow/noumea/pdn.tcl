@@ -37,6 +37,35 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 100.0 -spacing 45.0
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 100.0 -spacing 46.0 -offset 30.0 \
   -extend_to_core_ring
+
+# Strap the corridors
+# A corridor narrower than the strap pitch gets a VDD strap down its middle
+# from ring to ring. Without it, pdngen's repair strap for the corridor rows
+# ended on the top rail of channel B, and on the release run that Metal1 rail
+# carried up to 1.3 mA/um to it from the channel's straps 26 um away.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "model_bank"} {
+    set box [$inst getBBox]
+    lappend columns [list [$box xMin] [$box xMax]]
+  }
+}
+set columns [lsort -unique -integer -index 0 $columns]
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  set gap [expr {[lindex $right 0] - [lindex $left 1]}]
+  if {$gap <= 0 || $gap >= [ord::microns_to_dbu 100.0]} {
+    continue
+  }
+  set centre [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+  set offset [ord::dbu_to_microns [expr {$centre - [$core xMin]}]]
+  add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 100.0 -offset $offset -number_of_straps 1 \
+    -nets VDD -extend_to_core_ring
+  puts [format "pdn: VDD strap in the corridor from %.2f to %.2f um" [ord::dbu_to_microns [lindex $left 1]] \
+    [ord::dbu_to_microns [lindex $right 0]]]
+}
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -53,7 +82,6 @@ add_pdn_connect -grid tile -layers {Metal5 TopMetal1}
 # Each bank brings its grid to TopMetal1 pins, so only vias are added. An
 # obstruction over each bank keeps the core's TopMetal1 straps off its pins
 # whether or not its abstract obstructs that layer.
-set block [ord::get_db_block]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "model_bank"} {
@@ -78,7 +106,6 @@ puts "pdn: grid built"
 # 25 mA needs 2 um, and keep the 5 um that wide TopMetal2 lines need from
 # other metal.
 set tech [ord::get_db_tech]
-set core [$block getCoreArea]
 set strap_width 20000
 set clearance 5000
 set supply_pins {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss}
