@@ -23,9 +23,13 @@ read_liberty -corner fast $bank_views/model_bank_fast_1p32V_m40C.lib
 # first's, once that is extracted again. Clock moves happen in the first
 # round only.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_input [dict get {1 route 2 eco_1} $round]
-set eco_output [dict get {1 eco_1 2 eco} $round]
-puts "eco: round $round from $build/$eco_input.odb"
+set eco_input [dict get {1 route 2 eco_1 3 eco_2} $round]
+set eco_output [dict get {1 eco_1 2 eco_2 3 eco} $round]
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+if {$mode ne [dict get {1 func 2 func 3 shift} $round]} {
+  error "eco: round $round runs in [dict get {1 func 2 func 3 shift} $round] mode, not $mode"
+}
+puts "eco: round $round in $mode mode from $build/$eco_input.odb"
 read_db $build/$eco_input.odb
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -61,76 +65,76 @@ proc net_pins {block} {
 }
 remove_fillers
 set before [net_pins $block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # Track the nets that the repairs change
 global_route -start_incremental
 
-# Balance the core clock's leaves
-# The routed tree of the revised floorplan spread its register leaves over
-# 2.62 to 3.18 ns at slow (median 2.69), with one late group of leaves in the
-# south-east slot, and clocked banks 7 to 9 at 1.72 to 1.79 ns, banks 0 to 5
-# at 2.15 to 2.21 ns and bank 6 at 2.49 ns. A bank's own registers follow
-# its pin by 0.64 ns at slow (its sign-off run's clock arrival), so a bank
-# pin is aimed 0.64 ns ahead of the register median. Leaves and banks
-# outside the plan's budget (0.25 ns for registers, 0.125 ns for banks) are
-# lifted one tree level or delayed by one buffer, on the extracted delays.
-if {$round == 1} {
-  source flow/noumea/balance.tcl
-  set register_arrivals {}
-  foreach net [$block getNets] {
-    if {[string match clknet_leaf_*_clk_in_regs [$net getName]]} {
-      set arrival [leaf_arrival $net]
-      if {$arrival ne ""} {
-        lappend register_arrivals $arrival
-      }
-    }
-  }
-  if {[llength $register_arrivals] < 100} {
-    error "eco: only [llength $register_arrivals] register leaves of the core clock found"
-  }
-  set register_arrivals [lsort -real $register_arrivals]
-  set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
-  puts [format "eco: register leaves %.3f to %.3f ns, median %.3f ns" [lindex $register_arrivals 0] \
-    [lindex $register_arrivals end] $median]
-  lassign [balance_leaves $block clknet_leaf_*_clk_in_regs * $median 0.25] lifted delayed
-  puts "eco: $lifted register tree buffers lifted, $delayed register leaves delayed"
-  lassign [balance_leaves $block clknet_leaf_*_clk_in model_bank [expr {$median - 0.64}] 0.125] lifted delayed
-  puts "eco: $lifted bank tree buffers lifted, $delayed bank leaves delayed"
-}
-
-# Drive each bank's clock pin from a buffer of its own
+# Drive slow clock pins from a buffer of their own
 # The tree's wire repair left the macros' clock as a chain of 16x buffers,
 # each driving two banks over about 1 mm, and bank 8's pin saw 1.0 ns of slew
-# at fast on the release run, where the bank's view allows 0.8 ns. A 16x
-# buffer at the pin of every bank whose clock slew passes 0.3 ns drives that
-# pin alone.
+# at fast on the release run, where the bank's view allows 0.8 ns. It also
+# hung single registers on trunk nets 0.8 mm from their driver, and those
+# pins reached 185 ps at typical against the 150 ps that every clock pin may
+# have. A bank whose clock slew passes 0.3 ns at slow gets a 16x buffer at its
+# pin. A register or tile macro past 0.18 ns at slow, which is about 142 ps at
+# typical on the routed tree, gets a 4x buffer at its pin. The tree's leaves
+# are not balanced here. Lifting leaves on the extracted delays made the skew
+# worse on the release run, and a moved net is timed without parasitics for
+# the rest of the round, which hid bank 8's slow pin from this step.
+proc buffer_clock_pin {block clock_pin master} {
+  set inst [$clock_pin getInst]
+  set name [string map {. _ / _ \\ {} [ _ ] _ $ _} [$inst getName]]_[[$clock_pin getMTerm] getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_pin_$name]
+  set branch [odb::dbNet_create $block clknet_pin_$name]
+  $branch setSigType CLOCK
+  set trunk [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $branch
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm X] connect $branch
+  lassign [$clock_pin getAvgXY] ok x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+}
 if {$round == 1} {
-  set pin_master [[ord::get_db] findMaster sg13g2_buf_16]
   set pin_buffers 0
-  foreach bank [$block getInsts] {
-    if {[[$bank getMaster] getName] ne "model_bank"} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "model_bank"} {
+      set pins {clk}
+      set limit 0.3
+      set buffer_master sg13g2_buf_16
+    } elseif {[string match RM_IHPSG13_* $master]} {
+      set pins {A_CLK B_CLK}
+      set limit 0.18
+      set buffer_master sg13g2_buf_4
+    } elseif {[regexp {^sg13g2_(sdf|df)} $master]} {
+      set pins {CLK}
+      set limit 0.18
+      set buffer_master sg13g2_buf_4
+    } else {
       continue
     }
-    set clock_pin [$bank findITerm clk]
-    set slew [get_property [sta::find_pin [$bank getName]/clk] slew_max]
-    if {$slew <= 0.3} {
-      continue
+    foreach pin_name $pins {
+      set clock_pin [$inst findITerm $pin_name]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      set slew [get_property [sta::find_pin [$inst getName]/$pin_name] slew_max]
+      if {$slew <= $limit} {
+        continue
+      }
+      buffer_clock_pin $block $clock_pin $buffer_master
+      puts [format "eco: %s/%s clock pin at %.3f ns of slew gets a %s of its own" [$inst getName] $pin_name \
+        $slew $buffer_master]
+      incr pin_buffers
     }
-    set buffer [odb::dbInst_create $block $pin_master clkbuf_pin_[$bank getName]]
-    set branch [odb::dbNet_create $block clknet_pin_[$bank getName]]
-    $branch setSigType CLOCK
-    set trunk [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $branch
-    [$buffer findITerm A] connect $trunk
-    [$buffer findITerm X] connect $branch
-    lassign [$clock_pin getAvgXY] ok x y
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "eco: %s clock pin at %.3f ns of slew gets a buffer of its own" [$bank getName] $slew]
-    incr pin_buffers
   }
-  puts "eco: $pin_buffers bank clock pins buffered"
+  puts "eco: $pin_buffers clock pins buffered"
 }
 
 # Remove buffers that drive nothing
@@ -202,6 +206,144 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $upsized buffers and inverters upsized to 16x"
 
+# Mend the electrical misses that the routes show
+# repair_design times the nets on wire-load models here (EST-0027), so a
+# net that the router took round a macro looks short to it. On the two-round
+# ECO database an o21ai_1 drove 280 um that routed as a detour at 3.17 ns of
+# slew, a tile macro's A_DOUT drove 76 fF against 64, and a wire buffer drove
+# nine reset pins. Each net that the extracted routes still show over a limit
+# is mended here: a buffer or inverter under 16x takes its 16x size, another
+# driver gets a 16x buffer at its output pin, and a fanout over 8 hands its
+# farther half to a new 8x buffer among them. Slew counts against 2.2 ns,
+# below Liberty's 2.507 ns at slow, since the new routes differ.
+proc parse_violators {file} {
+  set pins {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-+.0-9e]+\s+[-+.0-9e]+} $line -> pin]} {
+      close $channel
+      error "eco: cannot read violator line '$line'"
+    }
+    lappend pins $pin
+  }
+  close $channel
+  return $pins
+}
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc insert_net_buffer {block net loads master name location} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  if {$loads eq ""} {
+    set driver [net_driver_iterm $net]
+    $driver disconnect
+    $driver connect $branch
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm X] connect $net
+  } else {
+    foreach load $loads {
+      $load disconnect
+      $load connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+  }
+  lassign $location x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+}
+proc mend_electrical {block build round} {
+  set report $build/eco_${round}_electrical.rpt
+  set_max_transition 2.2 [current_design]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits > $report
+  set fanout_report $build/eco_${round}_fanout.rpt
+  report_check_types -max_fanout -violators -no_line_splits > $fanout_report
+  set fanout_pins [parse_violators $fanout_report]
+  set nets [dict create]
+  foreach name [parse_violators $report] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "eco: violator $name is not a pin"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match *dbITerm* $iterm] || [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set kind [expr {$name in $fanout_pins ? "fanout" : "load"}]
+    if {![dict exists $nets [$net getName]] || $kind eq "fanout"} {
+      dict set nets [$net getName] $kind
+    }
+  }
+  set count 0
+  dict for {name kind} $nets {
+    set net [$block findNet $name]
+    set driver [net_driver_iterm $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_IOPad* $master]} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    if {$kind eq "fanout"} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+          lassign [$iterm getAvgXY] ok x y
+          lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+        }
+      }
+      set far [lrange [lsort -real -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+      set x 0
+      set y 0
+      foreach load $far {
+        set x [expr {$x + [lindex $load 2] / double([llength $far])}]
+        set y [expr {$y + [lindex $load 3] / double([llength $far])}]
+      }
+      insert_net_buffer $block $net [lmap load $far {lindex $load 0}] sg13g2_buf_8 eco${round}_fanout_$count [list $x $y]
+      puts "eco: $name ($master) hands [llength $far] loads to a new 8x buffer"
+    } elseif {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind]} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
+      puts "eco: $name driver [$inst getName] upsized from $master to 16x"
+    } elseif {[regexp {^sg13g2_(buf|inv)_16$} $master]} {
+      set x 0
+      set y 0
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+          lassign [$iterm getAvgXY] ok load_x load_y
+          set x [expr {$x + $load_x / double($loads)}]
+          set y [expr {$y + $load_y / double($loads)}]
+        }
+      }
+      set location [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
+      insert_net_buffer $block $net {} sg13g2_buf_16 eco${round}_repeat_$count $location
+      puts "eco: $name driver [$inst getName] ($master) gets a 16x repeater half-way to its loads"
+    } else {
+      insert_net_buffer $block $net {} sg13g2_buf_16 eco${round}_drive_$count [list $driver_x $driver_y]
+      puts "eco: $name driver [$inst getName] ($master) gets a 16x buffer at its output"
+    }
+    incr count
+  }
+  puts "eco: $count nets over an electrical limit mended"
+}
+mend_electrical $block $build $round
+
 # Repair slew, capacitance and fanout
 # repair_design warns that it reads no SPEF here (EST-0027), but it still
 # buffered and split the long weak nets that the upsizing could not mend.
@@ -213,16 +355,49 @@ repair_design -slew_margin 10 -cap_margin 10
 # are routed again (EST-0027), which read four pin swaps 0.14 ns better than
 # their routes gave on the release run. The 0.3 ns margin makes the repair go
 # past that.
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal -skip_buffering \
-  -skip_gate_cloning
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal -skip_buffering \
+    -skip_gate_cloning
+}
 
 # Repair hold with the result link aside
 # Both corners are loaded, so the divided clk_res would carry the slow
 # latency at fast too. Its paths were repaired at fast alone before routing.
-set_false_path -hold -to [get_clocks {clk_res clk_res_pin}]
-set_false_path -hold -from [get_clocks {clk_res clk_res_pin}]
+# The shift round mends scan_en, whose pin-to-SCE paths the first rounds do
+# not see (scan_en is held low in func), and which the clock moves left
+# 0.130 ns short at slow on the two-round ECO database.
+if {$mode eq "func"} {
+  set_false_path -hold -to [get_clocks {clk_res clk_res_pin}]
+  set_false_path -hold -from [get_clocks {clk_res clk_res_pin}]
+}
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
-detailed_placement -max_displacement {1000 700}
+# Legalize only the new and resized cells
+# With every cell free, legalizing the 200 or so upsized buffers of a round
+# pushed clock leaf buffers of the tile logic 280 um from their registers,
+# and 25 clock pins reached 258 ps at typical. Cells that the round left
+# alone are locked while it runs. Should that fail, the cells are freed
+# again and legalized together.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
+      [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked for legalization"
+if {[catch {detailed_placement -max_displacement {1000 700}} message]} {
+  puts "eco: legalization around locked cells failed ($message), legalizing every cell"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement -max_displacement {1000 700}
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # Reroute every net whose pins changed or moved
@@ -241,7 +416,7 @@ dict for {name pins} $after {
 puts "eco: $touched nets to reroute"
 global_route -end_incremental
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }

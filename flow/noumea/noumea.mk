@@ -49,7 +49,7 @@ NOUMEA_ROUTE_GLOBAL_INPUTS = flow/noumea/route_global.tcl flow/noumea/repair.tcl
 NOUMEA_ROUTE_INPUTS = flow/noumea/route.tcl flow/noumea/repair.tcl constraints/noumea.sdc $(NOUMEA_BUILD)/route_global.odb \
   $(NOUMEA_BANK)/model_bank_slow_1p08V_125C.lib
 NOUMEA_FINAL_INPUTS = flow/noumea/final.tcl flow/noumea/parasitics.tcl constraints/noumea.sdc $(NOUMEA_BUILD)/eco.odb
-NOUMEA_ECO_INPUTS = flow/noumea/eco.tcl flow/noumea/balance.tcl flow/noumea/extract.tcl flow/noumea/parasitics.tcl constraints/noumea.sdc $(NOUMEA_BUILD)/route.odb
+NOUMEA_ECO_INPUTS = flow/noumea/eco.tcl flow/noumea/extract.tcl flow/noumea/parasitics.tcl constraints/noumea.sdc $(NOUMEA_BUILD)/route.odb
 NOUMEA_GDS_INPUTS = flow/noumea/gds.py $(NOUMEA_BUILD)/final.def build/model_bank/final.gds
 
 $(NOUMEA_BUILD)/floorplan.sum: $(NOUMEA_BUILD)/synth.v
@@ -110,17 +110,24 @@ $(NOUMEA_BUILD)/route.odb: $(NOUMEA_BUILD)/route.sum
 $(NOUMEA_BUILD)/final.odb: $(NOUMEA_BUILD)/final.sum
 	set -o pipefail; $(NOUMEA_ENV) $(NOUMEA_OPENROAD) flow/noumea/final.tcl 2>&1 | tee $(NOUMEA_BUILD)/final.log
 
-# Repair timing on the extracted parasitics, in two rounds
+# Repair timing on the extracted parasitics, in three rounds
 # A repair is estimated until it is routed, and on the release run the first
 # round's hold buffers left bank 8's bank_write 0.152 ns short at fast once
-# routed. The second round works on the first round's extracted routes.
+# routed. The second round works on the first round's extracted routes. The
+# third repairs shift-mode hold, which func mode does not time.
 $(NOUMEA_BUILD)/eco.odb: $(NOUMEA_BUILD)/eco.sum
 	set -o pipefail; $(NOUMEA_ENV) EXTRACT_INPUT=route $(NOUMEA_OPENROAD) flow/noumea/extract.tcl 2>&1 \
 	  | tee $(NOUMEA_BUILD)/extract_route.log
-	set -o pipefail; $(NOUMEA_ENV) ECO_ROUND=1 $(NOUMEA_OPENROAD) flow/noumea/eco.tcl 2>&1 | tee $(NOUMEA_BUILD)/eco_1.log
+	set -o pipefail; $(NOUMEA_ENV) ECO_ROUND=1 SIGNOFF_MODE=func $(NOUMEA_OPENROAD) flow/noumea/eco.tcl 2>&1 \
+	  | tee $(NOUMEA_BUILD)/eco_1.log
 	set -o pipefail; $(NOUMEA_ENV) EXTRACT_INPUT=eco_1 $(NOUMEA_OPENROAD) flow/noumea/extract.tcl 2>&1 \
 	  | tee $(NOUMEA_BUILD)/extract_eco_1.log
-	set -o pipefail; $(NOUMEA_ENV) ECO_ROUND=2 $(NOUMEA_OPENROAD) flow/noumea/eco.tcl 2>&1 | tee $(NOUMEA_BUILD)/eco.log
+	set -o pipefail; $(NOUMEA_ENV) ECO_ROUND=2 SIGNOFF_MODE=func $(NOUMEA_OPENROAD) flow/noumea/eco.tcl 2>&1 \
+	  | tee $(NOUMEA_BUILD)/eco_2.log
+	set -o pipefail; $(NOUMEA_ENV) EXTRACT_INPUT=eco_2 $(NOUMEA_OPENROAD) flow/noumea/extract.tcl 2>&1 \
+	  | tee $(NOUMEA_BUILD)/extract_eco_2.log
+	set -o pipefail; $(NOUMEA_ENV) ECO_ROUND=3 SIGNOFF_MODE=shift $(NOUMEA_OPENROAD) flow/noumea/eco.tcl 2>&1 \
+	  | tee $(NOUMEA_BUILD)/eco.log
 
 # Stream, merge and fill the GDS with KLayout
 $(NOUMEA_BUILD)/final.gds: $(NOUMEA_BUILD)/gds.sum
