@@ -190,16 +190,20 @@ report(f"seal ring opening {holes[0].to_dtype(dbu)}")
 # checked without it. The pads are filled where their metal leaves room.
 hard_names = {"model_bank", tile}
 hard = [sealed.cell(name).cell_index() for name in hard_names]
+pad_ring = set(re.findall(r"^MACRO (\S+)", open(os.path.join(io, "lef", "sg13g2_io.lef")).read(), re.M))
 outlines = db.Region()
 hard_outlines = db.Region()
+pads = []
 for instance in chip.each_inst():
-    if instance.cell.name in masters:
+    if instance.cell.name in pad_ring:
+        pads.append(instance)
+    elif instance.cell.name in masters:
         outlines.insert(instance.bbox())
     if instance.cell.name in hard_names:
         hard_outlines.insert(instance.bbox())
 outlines.merge()
 hard_outlines.merge()
-report(f"{outlines.count()} outline polygons, {hard_outlines.count()} hard blocks")
+report(f"{outlines.count()} outline polygons, {hard_outlines.count()} hard blocks, {len(pads)} pad ring cells")
 
 
 def fill_cell(name, layer, width, height, pitch_x, pitch_y):
@@ -232,13 +236,41 @@ tiles = [db.DBox(x, y, min(x + step, frame.right), min(y + step, frame.top)).to_
          for x in [frame.left + step * column for column in range(int(frame.width() // step) + 1)]
          for y in [frame.bottom + step * row for row in range(int(frame.height() // step) + 1)]]
 
+# Clear the devices of the pad ring
+# The I/O cells are cleared by their shapes below Metal1 instead of their
+# outlines, so Activ also fills the strip between their guard rings and the
+# core ring. The 800 um density window over the keep-out needs that strip and
+# the dense squares below to reach 25%. Every layer but metal, via,
+# passivation, text and boundary counts. The 1.1 um clearance plus the
+# squares' 0.51 um margin meets the kit's Activ fill spacings (AFil.c to
+# AFil.i).
+back_end = {8, 9, 10, 19, 29, 30, 49, 50, 63, 66, 67, 125, 126, 133, 134, 189}
+front_end = [number for number in sealed.layer_indexes() if sealed.get_info(number).layer not in back_end]
+devices = {}
+pad_devices = db.Region()
+for instance in pads:
+    name = instance.cell.name
+    if name not in devices:
+        shapes = db.Region()
+        for number in front_end:
+            shapes += db.Region(instance.cell.begin_shapes_rec(number))
+        if shapes.is_empty():
+            sys.exit(f"gds: the pad ring cell {name} has no shapes below Metal1")
+        devices[name] = shapes.merged().sized(int(1.1 / dbu))
+    for trans in instance.cell_inst.each_cplx_trans():
+        pad_devices += devices[name].transformed(trans)
+report(f"devices of {len(devices)} pad ring masters cleared")
+
 # Fill Activ between the cell outlines
 # The kit's Activ and GatPoly fill takes hours on a die of this size, and the
-# cells bring their own Activ. Squares of 3.4 um on a 4.6 x 4.8 um pitch go
-# only outside the outlines of the placed components, 1.5 um clear of them,
-# of the seal ring and of the keep-out, so no well, gate or contact is near.
-# The seal ring's corners step about 10 um into its opening, so its own
-# shapes are cleared too, all but the die boundary that it carries.
+# cells bring their own Activ. Fill goes only outside the outlines of the
+# other placed components, 1.5 um clear of them, of the seal ring and of the
+# keep-out, so no well, gate or contact is near. The seal ring's corners step
+# about 10 um into its opening, so its own shapes are cleared too, all but the
+# die boundary that it carries.
+# Squares of 4.8 um go first, then 3.4 and 1.6 um squares in what is left.
+# Each sits 0.51 um inside its footprint, so two squares stay 1.0 um apart
+# after the snap to the grid.
 ring_shapes = db.Region()
 for instance in chip.each_inst():
     if instance.cell.name == "sealring":
@@ -248,8 +280,10 @@ for instance in chip.each_inst():
                 ring_shapes += db.Region(instance.cell.begin_shapes_rec(number)).transformed(instance.cplx_trans)
 if ring_shapes.is_empty():
     sys.exit("gds: the seal ring has no shapes")
-activ_free = inner - outlines.sized(int(clear / dbu)) - blocked - ring_shapes.sized(int(clear / dbu))
-activ = [fill_cell("noumea_activ_fill", 1, 3.4, 3.4, 4.6, 4.8)]
+activ_free = inner - outlines.sized(int(clear / dbu)) - pad_devices - blocked - ring_shapes.sized(int(clear / dbu))
+activ = [fill_cell("noumea_activ_fill_large", 1, 4.8, 4.8, 5.82, 5.82),
+         fill_cell("noumea_activ_fill", 1, 3.4, 3.4, 4.42, 4.42),
+         fill_cell("noumea_activ_fill_small", 1, 1.6, 1.6, 2.62, 2.62)]
 for box in tiles:
     fill(activ_free & db.Region(box), activ)
 report(f"{squares(activ)} Activ fill squares")
