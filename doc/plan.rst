@@ -693,7 +693,10 @@ each bank, Metal5 straps cross the SRAM's Metal4 supply pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``) and TopMetal1 straps above them form the bank's supply
 pins. The chip joins those pins from its TopMetal2 straps with a macro grid that
 only connects. Over the keep-out only TopMetal2 passes, and TopMetal1 straps stop
-at its edge.
+at its edge. The 100 um strap pitch leaves no TopMetal1 strap over the 60 um
+corridors, so each corridor has a 5 um VDD strap of its own down its middle,
+from ring to ring. Without it the corridor rows were fed through channel B's
+top Metal1 rail at up to 1.3 mA/um, against the 1.0 mA/um that Metal1 allows.
 
 Static IR drop is 3% per rail in ``func`` and ``bist``, shared as 2.0% for the
 chip (24 mV at 1.2 V) and 1.0% for the bank (12 mV). In ``bist`` every model
