@@ -80,8 +80,11 @@ global_route -start_incremental
 # hung single registers on trunk nets 0.8 mm from their driver, and those
 # pins reached 185 ps at typical against the 150 ps that every clock pin may
 # have. A bank whose clock slew passes 0.3 ns at slow gets a 16x buffer at its
-# pin. A register or tile macro past 0.18 ns at slow, which is about 142 ps at
-# typical on the routed tree, gets a 4x buffer at its pin. The tree's leaves
+# pin. A register or tile macro past 0.16 ns at slow, which is about 127 ps at
+# typical on the routed tree, gets a 4x buffer at its pin. Both func rounds
+# look, since rerouting moves the slews: on the revised floorplan a register
+# under the limit in the first round ended at 150.3 ps at typical. The shift
+# round adds none, because no later round repairs func hold. The tree's leaves
 # are not balanced here. Lifting leaves on the extracted delays made the skew
 # worse on the release run, and a moved net is timed without parasitics for
 # the rest of the round, which hid bank 8's slow pin from this step.
@@ -100,42 +103,41 @@ proc buffer_clock_pin {block clock_pin master} {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
 }
-if {$round == 1} {
-  set pin_buffers 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq "model_bank"} {
-      set pins {clk}
-      set limit 0.3
-      set buffer_master sg13g2_buf_16
-    } elseif {[string match RM_IHPSG13_* $master]} {
-      set pins {A_CLK B_CLK}
-      set limit 0.18
-      set buffer_master sg13g2_buf_4
-    } elseif {[regexp {^sg13g2_(sdf|df)} $master]} {
-      set pins {CLK}
-      set limit 0.18
-      set buffer_master sg13g2_buf_4
-    } else {
+set pin_buffers 0
+foreach inst [expr {$mode eq "func" ? [$block getInsts] : {}}] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "model_bank"} {
+    set pins {clk}
+    set limit 0.3
+    set buffer_master sg13g2_buf_16
+  } elseif {[string match RM_IHPSG13_* $master]} {
+    set pins {A_CLK B_CLK}
+    set limit 0.16
+    set buffer_master sg13g2_buf_4
+  } elseif {[regexp {^sg13g2_(sdf|df)} $master]} {
+    set pins {CLK}
+    set limit 0.16
+    set buffer_master sg13g2_buf_4
+  } else {
+    continue
+  }
+  foreach pin_name $pins {
+    set clock_pin [$inst findITerm $pin_name]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" ||
+        [string match clknet_pin_* [[$clock_pin getNet] getName]]} {
       continue
     }
-    foreach pin_name $pins {
-      set clock_pin [$inst findITerm $pin_name]
-      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-        continue
-      }
-      set slew [get_property [sta::find_pin [$inst getName]/$pin_name] slew_max]
-      if {$slew <= $limit} {
-        continue
-      }
-      buffer_clock_pin $block $clock_pin $buffer_master
-      puts [format "eco: %s/%s clock pin at %.3f ns of slew gets a %s of its own" [$inst getName] $pin_name \
-        $slew $buffer_master]
-      incr pin_buffers
+    set slew [get_property [sta::find_pin [$inst getName]/$pin_name] slew_max]
+    if {$slew <= $limit} {
+      continue
     }
+    buffer_clock_pin $block $clock_pin $buffer_master
+    puts [format "eco: %s/%s clock pin at %.3f ns of slew gets a %s of its own" [$inst getName] $pin_name \
+      $slew $buffer_master]
+    incr pin_buffers
   }
-  puts "eco: $pin_buffers clock pins buffered"
 }
+puts "eco: $pin_buffers clock pins buffered"
 
 # Remove buffers that drive nothing
 # Moving the lockup latches onto other leaves of the tree leaves a repair
