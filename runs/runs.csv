@@ -43,3 +43,5 @@ noumea,release_final,final,-0.06,-0.06,,0,,,1ec2966
 noumea,release_signoff,signoff,-0.059,-0.059,-0.152,0,1,678883,1ec2966
 model_bank,release_signoff,signoff,1.064,0.00,0.226,0,0,19387,1ec2966
 noumea,eco_two_rounds,final,0.308,0.00,-0.130,,,,39bf43c
+noumea,e5a_eco_trial_old_die,final,0.019,0.00,0.085,,,,519ae38
+noumea,noumea_e6_eco_trial,final,0.467,0.00,0.107,,,,315c803

@@ -1,0 +1,84 @@
+Closure run of the revised floorplan
+====================================
+
+Release 1.0 left ``noumea`` open on one setup and one hold path at bank 8,
+nine slew pins, one capacitance pin, one fanout, three clock pins, one
+AFil.g2 window and a netlist-simulation miss of the bench, with the strap
+check failing on channel B's top Metal1 rail (``runs/noumea_release.rst``).
+This record covers the fixes made against those items, their trials on
+copies of earlier databases, and the ``make signoff`` run from a clean
+checkout that followed.
+
+Causes and fixes
+----------------
+
+Bank 8's clock pin (1.18 ns of slew) came from the release run's ECO, which
+balanced the tree's leaves on the extracted arrivals. Lifting a wire-repair
+buffer onto the root net left bank 8 at the end of a long unbuffered branch,
+and the moved nets were then timed without parasitics for the rest of the
+session, so the bank-pin buffering that followed saw no slow pin. The ECO no
+longer balances. It buffers each bank pin over 0.3 ns at slow (16x) and each
+register or tile pin over 0.16 ns at slow (4x) in both func rounds.
+
+The nine slew pins, the capacitance pin and the fanout were nets that
+``repair_design`` could not see: it times on wire-load models in the ECO
+(EST-0027), and the nets were routed round macros. Three examples on the
+release data:
+
+.. code-block:: text
+
+   _25076_ sg13g2_o21ai_1 Y (3418, 1111) -> 2 x nand2 A (3444, 832)        3.17 ns at slow
+   wire23486 sg13g2_buf_8 X (2065, 2034) -> u_bank7 bank_wdata[32] (380, 544)  2.83 ns
+   u_tile0.u_macro A_DOUT[14] -> port_a_data[0][14] D, 26 um apart          75.6 fF against 64
+
+Each round now reads the violators from the extracted routes first, at a
+slew limit of 2.2 ns, and mends them: a buffer under 16x takes its 16x size,
+another driver gets a 16x buffer at its output (a repeater half-way for a
+16x driver), and a fanout over 8 hands its far half to a new 8x buffer.
+
+The shift-mode hold miss (scan_en to SCE, -0.130 ns at slow) was not seen by
+the func-mode rounds, where scan_en is held low. A third round times shift
+mode and repairs its hold.
+
+Upsizing about 200 buffers a round and legalizing every cell pushed clock
+leaf buffers of the tile logic 280 um from their registers (trial e5a
+below). Cells that a round leaves alone are now locked while it legalizes.
+
+The bench's capture-mode checks compared the whole result packet, but on the
+routed netlist ``res_data[3:0]`` carry the scan outputs in capture mode. They
+now check those bytes on ``res_data[7:4]``. The strap check's channel B rail
+and the AFil.g2 window are described in the commits of the corridor straps
+and of the Activ fill.
+
+ECO trials
+----------
+
+The ECO was tried on copies of earlier routed databases, each through its
+rounds and the final stage, then ``signoff run --only timing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database and ECO
+     - setup at slow
+     - hold
+     - electrical
+     - clock pins over 150 ps at typical
+   * - e5a
+     - pre-revision die (4,256 x 4,113 um), three rounds, clock pins from
+       0.18 ns in round 1, no locking
+     - +0.019 ns
+     - +0.085 ns
+     - clean
+     - 25, up to 258 ps (leaf buffers moved 280 um)
+   * - noumea_e6
+     - release route database, three rounds with locking, clock pins from
+       0.18 ns in round 1 (commit 315c803)
+     - +0.467 ns
+     - +0.107 ns at fast, +0.130 ns in shift at slow
+     - clean
+     - 1, 150.34 ps (``u_update.word_intruders[0]``)
+
+The one pin of noumea_e6 was under 0.18 ns at slow in round 1 and rose after
+rerouting, so commit ff601dc looks again in round 2 and buffers from 0.16 ns.
