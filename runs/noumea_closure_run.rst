@@ -80,5 +80,15 @@ rounds and the final stage, then ``signoff run --only timing``.
      - clean
      - 1, 150.34 ps (``u_update.word_intruders[0]``)
 
-The one pin of noumea_e6 was under 0.18 ns at slow in round 1 and rose after
-rerouting, so commit ff601dc looks again in round 2 and buffers from 0.16 ns.
+   * - noumea_e6b
+     - as noumea_e6 with the ECO of ff601dc (clock pins from 0.16 ns in both
+       func rounds)
+     - +0.475 ns
+     - +0.107 ns at fast
+     - clean
+     - none
+
+The one pin of noumea_e6 was under 0.18 ns at slow in round 1 (0.177 ns) and
+rose after rerouting, so commit ff601dc looks again in round 2 and buffers
+from 0.16 ns. In noumea_e6b round 1 buffered 11 clock pins and round 2 one
+more (``u_result.res_data_out[2]``, 0.173 ns after round 1's rerouting).

@@ -45,3 +45,4 @@ model_bank,release_signoff,signoff,1.064,0.00,0.226,0,0,19387,1ec2966
 noumea,eco_two_rounds,final,0.308,0.00,-0.130,,,,39bf43c
 noumea,e5a_eco_trial_old_die,final,0.019,0.00,0.085,,,,519ae38
 noumea,noumea_e6_eco_trial,final,0.467,0.00,0.107,,,,315c803
+noumea,noumea_e6b_eco_trial,final,0.475,0.00,0.107,,,,ff601dc
