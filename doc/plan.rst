@@ -262,12 +262,14 @@ channels B, C and A. Register clusters of eight within 60 um share a leaf
 buffer, buffers stand at most 400 um apart on the trunk, and pairs of macros
 within 200 um share a leaf, so every bank has a leaf beside its clock pin.
 The tree builder takes each bank's own clock insertion from its Liberty view.
-After routing, the ECO stage reads the extracted slews at slow. A bank
-whose clock pin sees more than 0.3 ns gets a 16x buffer at the pin, and a
-register or tile macro over 0.18 ns (about 142 ps at typical) a 4x buffer,
+After routing, the ECO stage reads the extracted slews at slow in each of
+its two func rounds. A bank whose clock pin sees more than 0.3 ns gets a 16x
+buffer at the pin, and a register or tile macro over 0.16 ns a 4x buffer,
 because the tree's wire repair leaves single pins up to 0.8 mm from their
-driver. The stage does not balance the leaves. Taking late leaves one level
-up on the extracted arrivals made the skew worse on the release run.
+driver. One register at 0.177 ns at slow reached 150.3 ps at typical once
+rerouted, so the limit keeps that margin. The stage does not balance the
+leaves. Taking late leaves one level up on the extracted arrivals made the
+skew worse on the release run.
 
 .. list-table::
    :header-rows: 1

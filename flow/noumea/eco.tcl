@@ -80,8 +80,8 @@ global_route -start_incremental
 # hung single registers on trunk nets 0.8 mm from their driver, and those
 # pins reached 185 ps at typical against the 150 ps that every clock pin may
 # have. A bank whose clock slew passes 0.3 ns at slow gets a 16x buffer at its
-# pin. A register or tile macro past 0.16 ns at slow, which is about 127 ps at
-# typical on the routed tree, gets a 4x buffer at its pin. Both func rounds
+# pin. A register or tile macro past 0.16 ns at slow gets a 4x buffer at its
+# pin, since one at 0.177 ns reached 150.3 ps at typical once rerouted. Both func rounds
 # look, since rerouting moves the slews: on the revised floorplan a register
 # under the limit in the first round ended at 150.3 ps at typical. The shift
 # round adds none, because no later round repairs func hold. The tree's leaves
