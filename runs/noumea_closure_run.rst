@@ -92,3 +92,77 @@ The one pin of noumea_e6 was under 0.18 ns at slow in round 1 (0.177 ns) and
 rose after rerouting, so commit ff601dc looks again in round 2 and buffers
 from 0.16 ns. In noumea_e6b round 1 buffered 11 clock pins and round 2 one
 more (``u_result.res_data_out[2]``, 0.173 ns after round 1's rerouting).
+
+Clean run
+---------
+
+``make -j2 signoff`` ran from a fresh clone of commit ff601dc with an empty
+build folder. Before the chip's sign-off step started, the clone was brought
+to commit 5d7c19a, which changes only ``signoff/pending`` (the chip's slack,
+electrical, clocks and DRC rows taken off) and this record. The run took 135
+minutes, 80 of them in the chip's sign-off. A first start of the same run at
+commit 315c803 was stopped during the chip's routing once noumea_e6 had shown
+the late clock pin.
+
+.. code-block:: text
+
+   SIGNOFF PASS model_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS noumea: 30 passed; not applicable: frozen, rebuilt, faults, record
+   signoff: 39 passed, 3 failed. Failed: chip-check-clock-tree flat-timing-test abstract-vs-flat
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release run (1ec2966)
+     - clean run (ff601dc)
+   * - setup at slow, func and bist
+     - -0.059 ns
+     - +0.308 ns (bank 8's read data into ``u_update``)
+   * - hold
+     - -0.152 ns at fast
+     - +0.104 ns at fast, +0.133 ns in shift at slow
+   * - slew, capacitance, fanout
+     - 9, 1 and 1 pins over, bank 8's clock pin at 1.18 ns
+     - none over
+   * - clock pins over 150 ps at typical
+     - 3, up to 185 ps
+     - none, worst 100.3 ps
+   * - DRC
+     - one AFil.g2 window
+     - clean
+   * - IR drop, VDD and VSS
+     - 1.56% and 1.22%
+     - 1.37% and 1.22%
+   * - netlist simulation
+     - passed (earlier bench)
+     - 22 of 22 bench items
+   * - flat timing (own check)
+     - setup -0.264 ns, hold -0.176 ns
+     - setup +0.051 ns at slow, hold +0.080 ns at fast
+   * - strap check (own check)
+     - 14 Metal1 segments at up to 1.30 mA/um
+     - passes, worst Metal1 0.36 mA/um
+
+The three own steps that failed:
+
+- ``flat-timing-test`` started before ``chip-final`` had written the chip's
+  final netlist (``FAIL missing build/noumea/final.v``), because the step
+  waited only for placement. Commit 88f02cb makes it wait for ``chip-final``.
+  Run again in the same checkout on the run's data, it passed (the check
+  failed on both bad inputs, as it must).
+- ``chip-check-clock-tree``: ``clk_core`` register skew 0.948 ns at slow
+  (0.688 typical, 0.542 fast) against 0.5, bank clock pins 2.403 to 3.301 ns
+  at slow, a spread of 0.898 ns against 0.25. The tree is the tree builder's,
+  and the ECO no longer balances it.
+- ``abstract-vs-flat``: bist_fail output hold at slow is 0.063 ns kinder on
+  the bank's view than flat, against 0.060 ns allowed for the single
+  clock-to-output table (0.969 against 0.906 ns).
+
+The chip's ECO on the clean run's routes buffered 11 clock pins in round 1
+and three more in round 2, mended 29, 4 and 2 nets over an electrical limit
+in the three rounds, and rerouted 264, 34 and 8 nets. Routing started from
+-0.40 ns of setup at slow.
+
+Not run: ``signoff run --release``, the congestion picture (the committed one
+is from the release run), and the kit's stricter antenna deck.

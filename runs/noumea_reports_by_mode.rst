@@ -1,7 +1,7 @@
 Sign-off excerpts of noumea_full and model_bank_full
 ====================================================
 
-Chip run ``build/signoff/noumea_full`` (FAIL), bank run ``build/signoff/model_bank_full`` (PASS), bank memory-test IR from ``build/model_bank/logs/ir.log``. Made by ``make report-excerpts``.
+Chip run ``build/signoff/noumea_full`` (PASS), bank run ``build/signoff/model_bank_full`` (PASS), bank memory-test IR from ``build/model_bank/logs/ir.log``. Made by ``make report-excerpts``.
 
 Timing
 ------
@@ -10,28 +10,28 @@ WNS is sign-off's figure for the mode and corner. Failing endpoints and TNS add 
 kind (setup with output setup and recovery, hold with output hold and removal). Start and end are those of
 the worst path in the tool's report.
 
-=====  =======  =====  ========  ========  =======  =====================================  ==============================================
-mode   corner   check  WNS (ns)  TNS (ns)  failing  start                                  end
-=====  =======  =====  ========  ========  =======  =====================================  ==============================================
-func   slow     setup  -0.059    -0.059    1        u_core.u_bank8                         u_core.u_update.above_threshold[0]$_DFFE_PN0P_
-func   slow     hold   0.134     0.000     0        u_core.u_update.bank_write$_DFF_PN0_   u_core.u_bank8
-func   typical  setup  3.527     0.000     0        scan_lockup_3                          u_core.u_bank7
-func   typical  hold   -0.068    -0.068    1        u_core.u_update.bank_write$_DFF_PN0_   u_core.u_bank8
-func   fast     setup  4.192     0.000     0        scan_lockup_3                          u_core.u_bank7
-func   fast     hold   -0.152    -0.152    1        u_core.u_update.bank_write$_DFF_PN0_   u_core.u_bank8
-bist   slow     setup  -0.059    -0.059    1        u_core.u_bank8                         u_core.u_update.above_threshold[0]$_DFFE_PN0P_
-bist   slow     hold   0.134     0.000     0        u_core.u_update.bank_write$_DFF_PN0_   u_core.u_bank8
-bist   typical  setup  3.527     0.000     0        scan_lockup_3                          u_core.u_bank7
-bist   typical  hold   -0.068    -0.068    1        u_core.u_update.bank_write$_DFF_PN0_   u_core.u_bank8
-bist   fast     setup  4.192     0.000     0        scan_lockup_3                          u_core.u_bank7
-bist   fast     hold   -0.152    -0.152    1        u_core.u_update.bank_write$_DFF_PN0_   u_core.u_bank8
-shift  slow     setup  0.642     0.000     0        u_core.u_clocks.res_clk_out$_DFF_NN0_  res_clk
-shift  slow     hold   0.015     0.000     0        scan_en                                u_core.u_region.write_data[20]$_DFF_PN0_
-shift  typical  setup  3.938     0.000     0        u_core.u_clocks.res_clk_out$_DFF_NN0_  res_clk
-shift  typical  hold   -0.068    -0.068    1        u_core.u_update.bank_write$_DFF_PN0_   u_core.u_bank8
-shift  fast     setup  5.686     0.000     0        u_core.u_clocks.res_clk_out$_DFF_NN0_  res_clk
-shift  fast     hold   -0.152    -0.152    1        u_core.u_update.bank_write$_DFF_PN0_   u_core.u_bank8
-=====  =======  =====  ========  ========  =======  =====================================  ==============================================
+=====  =======  =====  ========  ========  =======  ================================================  ==============================================
+mode   corner   check  WNS (ns)  TNS (ns)  failing  start                                             end
+=====  =======  =====  ========  ========  =======  ================================================  ==============================================
+func   slow     setup  0.308     0.000     0        u_core.u_bank8                                    u_core.u_update.above_threshold[0]$_DFFE_PN0P_
+func   slow     hold   0.411     0.000     0        u_core.u_region.segment_sum[1]$_DFFE_PN0P_        u_core.u_region.segment_sum[5]$_DFFE_PN0P_
+func   typical  setup  3.357     0.000     0        scan_lockup_4                                     u_core.u_bank8
+func   typical  hold   0.221     0.000     0        u_core.u_region.segment_intruders[1]$_DFFE_PN0P_  u_core.u_region.u_tile_test1.fail$_DFFE_PN0P_
+func   fast     setup  3.983     0.000     0        scan_lockup_4                                     u_core.u_bank8
+func   fast     hold   0.104     0.000     0        u_core.u_region.segment_intruders[1]$_DFFE_PN0P_  u_core.u_region.u_tile_test1.fail$_DFFE_PN0P_
+bist   slow     setup  0.308     0.000     0        u_core.u_bank8                                    u_core.u_update.above_threshold[0]$_DFFE_PN0P_
+bist   slow     hold   0.411     0.000     0        u_core.u_region.segment_sum[1]$_DFFE_PN0P_        u_core.u_region.segment_sum[5]$_DFFE_PN0P_
+bist   typical  setup  3.357     0.000     0        scan_lockup_4                                     u_core.u_bank8
+bist   typical  hold   0.221     0.000     0        u_core.u_region.segment_intruders[1]$_DFFE_PN0P_  u_core.u_region.u_tile_test1.fail$_DFFE_PN0P_
+bist   fast     setup  3.983     0.000     0        scan_lockup_4                                     u_core.u_bank8
+bist   fast     hold   0.104     0.000     0        u_core.u_region.segment_intruders[1]$_DFFE_PN0P_  u_core.u_region.u_tile_test1.fail$_DFFE_PN0P_
+shift  slow     setup  0.538     0.000     0        u_core.u_clocks.res_clk_out$_DFF_NN0_             res_clk
+shift  slow     hold   0.133     0.000     0        pix_fval                                          u_core.u_sensor.fval_in$_DFF_PN1_
+shift  typical  setup  3.839     0.000     0        u_core.u_clocks.res_clk_out$_DFF_NN0_             res_clk
+shift  typical  hold   0.221     0.000     0        u_core.u_region.segment_intruders[1]$_DFFE_PN0P_  u_core.u_region.u_tile_test1.fail$_DFFE_PN0P_
+shift  fast     setup  5.595     0.000     0        u_core.u_clocks.res_clk_out$_DFF_NN0_             res_clk
+shift  fast     hold   0.104     0.000     0        u_core.u_region.segment_intruders[1]$_DFFE_PN0P_  u_core.u_region.u_tile_test1.fail$_DFFE_PN0P_
+=====  =======  =====  ========  ========  =======  ================================================  ==============================================
 
 Port budgets
 ------------
@@ -42,15 +42,15 @@ link, from sign-off's timing tables.
 =====  ======  =====  =====================================  ===================================  ==================================
 mode   link    ports  budget                                 setup slack, slow / typ / fast (ns)  hold slack, slow / typ / fast (ns)
 =====  ======  =====  =====================================  ===================================  ==================================
-func   sensor  18     input 1.0 to 7.5 ns on clk_pix         6.623 / 7.519 / 8.002                0.870 / 0.863 / 0.880
-func   host    5      input 2.0 to 18.0 ns on clk_host       19.224 / 20.086 / 20.584             2.077 / 2.004 / 1.981
-func   result  9      output -2.0 to 10.0 ns on clk_res_pin  5.026 / 5.557 / 5.802                3.075 / 3.027 / 3.074
-bist   sensor  18     input 1.0 to 7.5 ns on clk_pix         6.623 / 7.519 / 8.002                0.870 / 0.863 / 0.880
-bist   host    5      input 2.0 to 18.0 ns on clk_host       19.224 / 20.086 / 20.584             2.077 / 2.004 / 1.981
-bist   result  9      output -2.0 to 10.0 ns on clk_res_pin  5.026 / 5.557 / 5.802                3.075 / 3.027 / 3.074
-shift  sensor  19     input 2.0 to 18.0 ns on clk_scan       20.934 / 21.357 / 21.562             0.237 / 0.752 / 1.077
-shift  host    6      input 2.0 to 18.0 ns on clk_scan       20.411 / 20.923 / 21.207             0.765 / 1.079 / 1.293
-shift  result  10     output -2.0 to 10.0 ns on clk_scan     0.642 / 3.938 / 5.686                4.854 / 2.160 / 0.831
+func   sensor  18     input 1.0 to 7.5 ns on clk_pix         6.650 / 7.532 / 8.008                0.871 / 0.864 / 0.883
+func   host    5      input 2.0 to 18.0 ns on clk_host       19.056 / 19.988 / 20.527             2.228 / 2.102 / 2.040
+func   result  9      output -2.0 to 10.0 ns on clk_res_pin  4.855 / 5.444 / 5.719                3.075 / 3.026 / 3.075
+bist   sensor  18     input 1.0 to 7.5 ns on clk_pix         6.650 / 7.532 / 8.008                0.871 / 0.864 / 0.883
+bist   host    5      input 2.0 to 18.0 ns on clk_host       19.056 / 19.988 / 20.527             2.228 / 2.102 / 2.040
+bist   result  9      output -2.0 to 10.0 ns on clk_res_pin  4.855 / 5.444 / 5.719                3.075 / 3.026 / 3.075
+shift  sensor  19     input 2.0 to 18.0 ns on clk_scan       21.056 / 21.458 / 21.648             0.133 / 0.656 / 0.991
+shift  host    6      input 2.0 to 18.0 ns on clk_scan       20.420 / 20.973 / 21.271             0.722 / 1.013 / 1.217
+shift  result  10     output -2.0 to 10.0 ns on clk_scan     0.538 / 3.839 / 5.595                4.949 / 2.248 / 0.911
 =====  ======  =====  =====================================  ===================================  ==================================
 
 Static IR drop
@@ -63,8 +63,8 @@ stands for both workloads. The bank's functional figure is its sign-off run, the
 ====  ===========  =========================  ===========================  =======  ===
 rail  workload     chip drop (%), power       bank drop (%), power         sum (%)  3%
 ====  ===========  =========================  ===========================  =======  ===
-VDD   func         1.560 (at most 2), 196 mW  0.015 (at most 1), 1.58 mW   1.575    met
-VDD   memory test  1.560 (at most 2), 196 mW  0.032 (at most 1), 15.70 mW  1.592    met
-VSS   func         1.222 (at most 2), 196 mW  0.014 (at most 1), 1.58 mW   1.236    met
-VSS   memory test  1.222 (at most 2), 196 mW  0.020 (at most 1), 15.70 mW  1.242    met
+VDD   func         1.371 (at most 2), 196 mW  0.015 (at most 1), 1.58 mW   1.387    met
+VDD   memory test  1.371 (at most 2), 196 mW  0.032 (at most 1), 15.70 mW  1.403    met
+VSS   func         1.224 (at most 2), 196 mW  0.014 (at most 1), 1.58 mW   1.237    met
+VSS   memory test  1.224 (at most 2), 196 mW  0.020 (at most 1), 15.70 mW  1.244    met
 ====  ===========  =========================  ===========================  =======  ===

@@ -46,3 +46,5 @@ noumea,eco_two_rounds,final,0.308,0.00,-0.130,,,,39bf43c
 noumea,e5a_eco_trial_old_die,final,0.019,0.00,0.085,,,,519ae38
 noumea,noumea_e6_eco_trial,final,0.467,0.00,0.107,,,,315c803
 noumea,noumea_e6b_eco_trial,final,0.475,0.00,0.107,,,,ff601dc
+noumea,closure_signoff,signoff,0.308,0.00,0.104,0,0,680525,ff601dc
+model_bank,closure_signoff,signoff,1.064,0.00,0.226,0,0,19387,ff601dc

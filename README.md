@@ -8,61 +8,64 @@ byte link. The chip has a 72-pad ring, scan and memory BIST.
 
 ![Noumea-TBE routed: ten model banks in three rows with 60 um corridors between the bank columns, the tile macros in the south-east slot, the keep-out in the north-east corner, seal ring and pads](runs/noumea_layout.png)
 
-The picture is the routed chip of the release run (`make signoff` from a clean checkout of commit 1ec2966, record
-`runs/noumea_release.rst`).
+The picture is the routed chip of the closure run (`make signoff` from a clean checkout of commit ff601dc, record
+`runs/noumea_closure_run.rst`).
 
-## Release 1.0
+## Status
 
-Release 1.0 is the database of that run: both levels built from a clean checkout to GDS with seal ring and fill,
-both sign-offs, every own check and the hand-off views. `make signoff` at commit 1ec2966 rebuilds it; later commits
-add a second ECO round and a buffer at each slow bank clock pin, which change the chip's routed database.
-`model_bank` is signed off (SIGNOFF PASS, 28 checks).
-**`noumea` is not signed off**: its sign-off ended SIGNOFF FAIL with 25 checks passed, and `signoff run --release`
-was therefore not run. What stands open, each item also in `signoff/pending` with its figure:
+Both levels are signed off. The closure run built both from a clean checkout to GDS with seal ring and fill, ran
+both sign-offs, every own check and the hand-off views in 135 minutes:
 
-- Timing. One setup path misses by 0.059 ns at slow (bank 8's read data into `u_update`) and one hold path by
-  0.152 ns at fast and 0.068 ns at typical (`u_update.bank_write` into bank 8). Both follow bank 8's clock pin,
-  which the clock tree reaches with 1.18 ns of slew. A second ECO round and a buffer at each slow bank clock pin
-  met both on a copy of the release database (+0.308 and +0.116 ns, confirmed by its sign-off run noumea_eco) but
-  left a shift-mode hold path at -0.130 ns.
-- Bench. bist_faults, strengthened after the release run for the surviving mutants, fails on the final netlist in
-  sign-off's netlist simulation (noumea_eco), though it passes on the RTL.
-- Electrical limits. Nine pins over Liberty's slew limit at slow (3.16 ns against 2.507), bank 8's clock pin
-  over its view's 0.8 ns, one SRAM output over its capacitance limit (75.6 against 64 fF) and one fanout of 9.
-- Clock-pin slew. Three clock pins of the memory-test sequencer at 185 ps at typical, against 150 ps.
-- DRC. One 800 x 800 um window at the north-east corner, which holds the keep-out and the pad corner, has under
-  25% Activ coverage (AFil.g2).
-- Own checks. The clock tree misses the plan's skew budget (0.999 ns of register skew against 0.5, banks over
-  0.935 ns against 0.25), flat timing repeats bank 8's misses, the bank's view is 3 ps kinder than flat on one
-  output hold, and the channel B Metal1 rail just below the two corridors carries 1.3 mA/um against 1.0.
+    SIGNOFF PASS model_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS noumea: 30 passed; not applicable: frozen, rebuilt, faults, record
+    signoff: 39 passed, 3 failed. Failed: chip-check-clock-tree flat-timing-test abstract-vs-flat
+
+`make signoff` at commit ff601dc rebuilds that database; the commits after it change documents, `signoff/pending`,
+a comment of the ECO script and the order of one step. `signoff run --release` was not run, because two own checks
+stand open. What stands open, each item also in `signoff/pending`:
+
+- Clock skew against the plan's budget (own check). `clk_core` register skew is 0.948 ns at slow against 0.5 ns,
+  and the ten banks' clock pins spread over 0.898 ns against 0.25 ns. Three attempts missed it (best 0.658 and
+  0.479 ns on run noumea_r2). Sign-off's timing, which these figures feed, passes in every mode and corner.
+- The bank's view against flat timing (own check). bist_fail's output hold at slow is 0.063 ns kinder on the
+  view than flat, against the 0.060 ns allowed for its single clock-to-output table. That path's hold slack is
+  0.906 ns flat.
+- `flat-timing-test` failed in the run only because it started before the chip's final netlist was written. The
+  step now waits for it, and run again on the same data it passed.
 - The sensor and host capture registers are not held at their pads (regions made the placer diverge); their port
   budgets are met.
 
+Release 1.0 (commit 1ec2966, record `runs/noumea_release.rst`) is the earlier database, whose chip sign-off failed
+on bank 8's timing, nine slew pins, three clock pins and one AFil.g2 window. The closure run replaces it.
+
 ## Targets and measured results
 
-Chip figures are from the release run's sign-off (`noumea`, commit 1ec2966), the bank's from its release
-sign-off (`model_bank`, same run), unless a row says otherwise.
+Figures are from the closure run (`make signoff` from a clean checkout of commit ff601dc): the chip's from its
+sign-off (`noumea`), the bank's from its own (`model_bank`), the rest from the own check named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, chip | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 5% OCV, every mode | setup -0.059 ns at slow in func and bist, 1 of 9,916 endpoints; shift meets it (+0.642 ns) | release, 1ec2966 |
-| hold, chip | met at slow, typical and fast in every mode | -0.152 ns at fast, -0.068 ns at typical, 1 endpoint in every mode; met at slow | release, 1ec2966 |
-| core clock and hold, bank | as the chip | setup +1.064 ns at slow, hold +0.226 ns, every mode; SIGNOFF PASS | release, 1ec2966 |
-| flow timing against sign-off | within 0.1 ns | 0.000 ns on 1,072 endpoints, every mode, slow and fast | chip-correlate, release, 1ec2966 |
-| slew, capacitance, fanout | Liberty's limits at every corner | chip: 9 slew pins at slow (3.16 ns against 2.507), bank 8's clock pin at 1.18 ns, 1 capacitance pin, 1 fanout of 9; bank: met | release, 1ec2966 |
-| clock-pin slew | at most 150 ps at typical | chip: 185 ps, 3 of 4,367 pins over; bank: met | release, 1ec2966 |
-| clock skew (plan) | 0.5 ns registers, 0.25 ns banks | 0.999 ns and 0.935 ns at slow; best 0.658 and 0.479 ns | chip-check-clock-tree, release; noumea_r2, e972151 |
-| pixels per 1000 waiting cycles | at least 1000 | 1000 | bench workload, release, 1ec2966 |
-| frame-end work | at most 2,000 cycles | 438 | bench workload, release, 1ec2966 |
-| memory test | at most 25,000 cycles | 20,524 (packet), 20,515 (pins) | bench bist_packet, bist_pins, 1ec2966 |
-| scan chains | four, at most 1,700 flops each, whole after layout | 1,644, 1,337, 1,492 and 1,492 flops, traced and shifted on the final netlists with 0 mismatches; 22 flops off the chains by design | chip-check-scan and chip-scan-shift on the release databases with the scripts of 3db4bd1 and b49ea3b |
-| utilization | 52% +- 1 (own check) | 52.1% placed | chip-check-floorplan, release, 1ec2966 |
-| die | 16.6 to 16.9 mm2, aspect at most 1.2 | 4,356.00 x 3,867.36 um, 16.85 mm2, aspect 1.126 | release, 1ec2966 |
-| static IR drop, chip | 2.0% per rail, func and memory test | VDD 1.56% (18.7 mV), VSS 1.22% (14.7 mV), every bank at its memory-test 16 mW | release, 1ec2966 |
-| static IR drop, bank | 1.0% per rail | pass | release, 1ec2966 |
-| DRC and LVS | clean | bank clean; chip: LVS passes, DRC 1 AFil.g2 window | release, 1ec2966 |
-| coverage | 90% of lines and branches | chip 99.3% and 98.5%; bank 100% and 100% | release, 1ec2966 |
-| mutants | 85% all, 70% control | chip 30 of 30, 15 of 20; bank 26 of 30, 16 of 20 (the stronger bench of d8948b0 reaches 30 and 19 of 20 at the bank, 16 of 20 at the chip, `runs/mutants_survivors.rst`) | release, 1ec2966 |
+| core clock, chip | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 5% OCV, every mode | setup +0.308 ns at slow in func and bist (bank 8's read data into `u_update`), +2.322 ns in shift | closure, ff601dc |
+| hold, chip | met at slow, typical and fast in every mode | +0.104 ns at fast, +0.221 ns at typical, +0.133 ns in shift at slow | closure, ff601dc |
+| core clock and hold, bank | as the chip | setup +1.064 ns at slow, hold +0.226 ns, every mode | closure, ff601dc |
+| flat timing (own check) | met in every mode and corner | setup +0.051 ns at slow, hold +0.080 ns at fast | flat-timing, closure, ff601dc |
+| flow timing against sign-off | within 0.1 ns | 0.000 ns on 1,072 endpoints, every mode, slow and fast | chip-correlate, closure, ff601dc |
+| slew, capacitance, fanout | Liberty's limits at every corner | met at both levels | closure, ff601dc |
+| clock-pin slew | at most 150 ps at typical | chip 100.3 ps worst of 4,367 pins; bank met | closure, ff601dc |
+| clock skew (plan) | 0.5 ns registers, 0.25 ns banks | 0.948 ns and 0.898 ns at slow; best 0.658 and 0.479 ns | chip-check-clock-tree, closure, ff601dc; noumea_r2, e972151 |
+| pixels per 1000 waiting cycles | at least 1000 | 1000 | bench workload, closure, ff601dc |
+| frame-end work | at most 2,000 cycles | 438 | bench workload, closure, ff601dc |
+| memory test | at most 25,000 cycles | 20,524 (packet) | bench bist_packet, closure, ff601dc |
+| scan chains | four, at most 1,700 flops each, whole after layout | 1,644, 1,337, 1,492 and 1,492 flops, traced, and shifted on the final netlists (5 runs passed); 22 flops off the chains by design | chip-check-scan and chip-scan-shift, closure, ff601dc |
+| utilization | 52% +- 1 (own check) | 52.1% placed | chip-check-floorplan, closure, ff601dc |
+| die | 16.6 to 16.9 mm2, aspect at most 1.2 | 4,356.00 x 3,867.36 um, 16.85 mm2, aspect 1.126 | closure, ff601dc |
+| static IR drop, chip | 2.0% per rail, func and memory test | VDD 1.37% (16.5 mV), VSS 1.22% (14.7 mV), every bank at its memory-test 16 mW | closure, ff601dc |
+| static IR drop, bank | 1.0% per rail | VDD 0.015%, VSS 0.014% | closure, ff601dc |
+| strap current (own check) | technology LEF's DC limits | met; worst Metal1 0.36 mA/um against 1.0 | chip-check-straps, closure, ff601dc |
+| DRC and LVS | clean | clean at both levels | closure, ff601dc |
+| netlist simulation | every bench run on the synthesized and final netlists | 22 of 22 at the chip | closure, ff601dc |
+| coverage | 90% of lines and branches | chip 99.3% and 98.5%; bank 100% and 100% | closure, ff601dc |
+| mutants | 85% all, 70% control | chip 30 of 30, 16 of 20; bank 30 of 30, 17 of 20 (survivors argued in `runs/mutants_survivors.rst`) | closure, ff601dc |
 
 ## Hand-off
 
