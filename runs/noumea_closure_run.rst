@@ -164,5 +164,8 @@ and three more in round 2, mended 29, 4 and 2 nets over an electrical limit
 in the three rounds, and rerouted 264, 34 and 8 nets. Routing started from
 -0.40 ns of setup at slow.
 
+The run's timing, port budgets and IR drop by mode and corner are in the
+record Sign-off excerpts, which its ``report-excerpts`` step wrote.
+
 Not run: ``signoff run --release``, the congestion picture (the committed one
 is from the release run), and the kit's stricter antenna deck.
