@@ -240,6 +240,7 @@ $(eval $(call signoff_step,chip-check-tm2-spacing,chip-check-tm2-spacing,chip-gd
 $(eval $(call signoff_step,check-tm2-spacing-test,check-tm2-spacing-test,,))
 $(eval $(call signoff_step,flat-timing,flat-timing,chip-final,bank-signoff chip-signoff))
 $(eval $(call signoff_step,flat-timing-test,flat-timing-test,chip-final,bank-signoff))
+$(eval $(call signoff_step,ground-coupling-test,ground-coupling-test,,))
 $(eval $(call signoff_step,chip-four-state,chip-four-state,chip-final,))
 $(eval $(call signoff_step,four-state-test,four-state-test,,))
 $(eval $(call signoff_step,chip-check-floorplan,chip-check-floorplan -o $(NOUMEA_BUILD)/placed.odb,chip-place,))

@@ -33,10 +33,12 @@ foreach {class direction patterns} $classes {
 # one clock-to-output table, the late arrival that setup needs. The bank's
 # flops have clock-to-Q arcs for either value of SCE and one without a
 # condition, and the early arrival is up to 0.044 ns sooner at slow (0.023 ns
-# at fast). The table's lumped load adds up to 0.015 ns against the chip's
-# RC wire behind the bank's output buffers.
+# at fast), as the abstract step reports; the 0.010 ns of interpolation
+# comes on top. The flat side reads the bank's parasitics with their
+# coupling capacitors grounded (scripts/ground_coupling.py), so the loads
+# behind the bank's output buffers agree with the view's.
 set tolerance 0.010
-set output_hold_tolerance 0.060
+set output_hold_tolerance 0.055
 
 # Compare the sessions' results
 if {$view eq "table"} {
@@ -202,9 +204,11 @@ if {[llength $banks] != 10} {
   exit 1
 }
 if {$view eq "flat"} {
+  set bank_grounded [grounded_block_spef $bank_spef $folder/bank_grounded_${mode}_$role.spef]
   foreach bank $banks {
-    read_spef -path [get_full_name $bank] $bank_spef
+    read_spef -path [get_full_name $bank] $bank_grounded
   }
+  file delete $bank_grounded
 }
 
 # Check that no driver is partly annotated

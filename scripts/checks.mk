@@ -11,7 +11,7 @@ CHECKS_MODES := func bist shift
   bank-check-clock-tree chip-check-clock-tree check-clock-tree-test \
   bank-check-straps chip-check-straps check-straps-test \
   bank-check-tm2-spacing chip-check-tm2-spacing check-tm2-spacing-test \
-  four-state chip-four-state four-state-test flat-timing flat-timing-test
+  four-state chip-four-state four-state-test flat-timing flat-timing-test ground-coupling-test
 
 # Run a test target's check and pass only on the named failure
 # $(1) is the command, $(2) the line that the check must print.
@@ -163,6 +163,15 @@ flat-timing-test:
 	tests/cases/flat_timing_cut_spef.sh $(CHECKS_FLAT_CHIP)/final.spef $(CHECKS_BUILD)/flat_chip_cut.spef
 	$(call checks_expect_failure,FLAT_CHIP_NETLIST=$(CHECKS_FLAT_CHIP)/final.v FLAT_CHIP_SPEF=$(CHECKS_BUILD)/flat_chip_cut.spef \
 	  $(call BANK_FINAL_VIEWS,FLAT_BANK) FLAT_CORNER=typical SIGNOFF_MODE=func $(CHECKS_STA) scripts/flat_timing.tcl,without parasitics)
+
+# Ground a block's coupling capacitors for the flat read, then a bad file
+ground-coupling-test:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_PYTHON) scripts/ground_coupling.py tests/cases/ground_coupling.spef $(CHECKS_BUILD)/ground_coupling.spef
+	@for line in '3 out_a 0.003' '4 *1:2 0.001' '3 out_b 0.003' '4 *2:5 0.001'; do \
+	  grep -qxF "$$line" $(CHECKS_BUILD)/ground_coupling.spef || { echo "ground-coupling-test: '$$line' is not in the grounded copy"; exit 1; }; \
+	done
+	$(call checks_expect_failure,$(CHECKS_PYTHON) scripts/ground_coupling.py tests/cases/ground_coupling_bad.spef $(CHECKS_BUILD)/ground_coupling_bad.spef,FAIL ground_coupling: .* has 0 nodes of net)
 
 # Time the bank ports on the bank's abstract and flat, one session each
 # Left empty, the abstract is taken from BANK_FINAL or the bank's build.

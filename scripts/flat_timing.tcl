@@ -76,9 +76,11 @@ if {[llength $banks] != 10} {
   puts "FAIL [llength $banks] model_bank instances, the chip has ten"
   exit 1
 }
+set bank_grounded [grounded_block_spef $bank_spef build/checks/flat_spef/flat_timing_[file rootname [file tail $sdc]]_${mode}_$role.spef]
 foreach bank $banks {
-  read_spef -path [get_full_name $bank] $bank_spef
+  read_spef -path [get_full_name $bank] $bank_grounded
 }
+file delete $bank_grounded
 puts "read the bank's parasitics at [llength $banks] instances"
 
 # Check that every driven net carries parasitics

@@ -28,3 +28,19 @@ proc level_parasitics {level corner} {
   }
   return [list $netlist $spef]
 }
+
+# Copy a block's SPEF with its coupling capacitors grounded on their own nets
+# Read with read_spef -path, the timer drops every coupling capacitor on a
+# node named by one of the block's ports (scripts/ground_coupling.py says
+# why), so a flat read takes this copy. The copy is deleted once read.
+proc grounded_block_spef {spef target} {
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  file mkdir [file dirname $target]
+  if {[catch {exec $python scripts/ground_coupling.py $spef $target} message]} {
+    puts $message
+    puts "FAIL could not ground the coupling capacitors of $spef"
+    exit 1
+  }
+  puts $message
+  return $target
+}

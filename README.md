@@ -102,7 +102,7 @@ the early sign-off, the floorplan check and the chip's scan chains on its scan d
 | `make chip-picture`, `bank-picture`, `chip-placed-picture` | the layout pictures in `runs/` |
 | `make signoff` | both levels from a clean checkout to GDS, their sign-off and every own check, ending with a count |
 | `make chip-check-floorplan`, `bank-check-scan`, `chip-check-scan`, `bank-scan-shift`, `chip-scan-shift`, `bank-check-clock-tree`, `chip-check-clock-tree`, `bank-check-straps`, `chip-check-straps`, `chip-check-tm2-spacing`, `chip-check-ir-sources`, `flat-timing`, `abstract-vs-flat`, `chip-correlate`, `four-state`, `chip-four-state` | the project's own checks |
-| `make chip-check-floorplan-test`, `check-scan-test`, `scan-shift-test`, `check-clock-tree-test`, `check-straps-test`, `check-tm2-spacing-test`, `check-ir-sources-test`, `flat-timing-test`, `abstract-vs-flat-test`, `chip-correlate-test`, `four-state-test`, `pinout-test`, `handoff-test` | each own check failing on a bad input kept in `tests/cases/` |
+| `make chip-check-floorplan-test`, `check-scan-test`, `scan-shift-test`, `check-clock-tree-test`, `check-straps-test`, `check-tm2-spacing-test`, `check-ir-sources-test`, `flat-timing-test`, `ground-coupling-test`, `abstract-vs-flat-test`, `chip-correlate-test`, `four-state-test`, `pinout-test`, `handoff-test` | each own check failing on a bad input kept in `tests/cases/` |
 | `make ci` | the checks of every landing |
 
 The project's own checks cover only what `signoff` does not measure: utilization, keep-out, pin sides, macro
