@@ -382,7 +382,8 @@ Measured figures
 
 Unless a row names another run, the figures come from the closure run of
 both levels (``make signoff`` from a clean checkout of commit ff601dc), whose
-sign-offs passed at both levels. Timing
+sign-offs passed at both levels. The closure rerun (a clean checkout of commit
+36daf97) rebuilt the same final layout and gave the same figures. Timing
 by mode and corner, the port budgets and the IR drop of both levels are listed
 in full in the run record Sign-off excerpts, which ``make report-excerpts``
 writes.

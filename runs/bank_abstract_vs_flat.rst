@@ -147,8 +147,11 @@ In ``shift`` the new views agree in the same way, and the reset's recovery at sl
 modes. On the new views the chip misses hold at fast in bank 6 by 0.040 ns, as flat timing does, and read data
 misses setup at slow by 1.335 ns, where the old views showed 0.786 ns.
 
-Open points
------------
+Open points left by the new views
+---------------------------------
+
+These were open when the views were rebuilt; the closure run (its own record) later rebuilt, repaired and signed
+off the chip on them.
 
 - The chip was not repaired, timed by sign-off or rebuilt on the new views, and the bank's sign-off was not run
   again. Its layout is unchanged, but make reruns it because the views changed.
@@ -157,3 +160,60 @@ Open points
 - The chip's CTS reads the bank's clock-tree arcs, which are now tables. That stage was not run on them.
 - Bank 6's clock pin sees 0.38 ns of slew at fast and 0.52 ns at slow, far above the other nine banks. The chip's
   tree should drive it from a nearer buffer.
+
+Boundary coupling in the flat read
+----------------------------------
+
+The closure run (``make -j2 signoff`` on ff601dc, run ``noumea_full`` and ``model_bank_full``) failed this check on
+one class: BIST fail hold at slow was 0.063 ns kinder on the abstract than flat (0.969 against 0.906 ns, bank 2
+into ``u_bist.bist_fail_map[2]``), against 0.060 ns allowed. The same bank port was 0.052 ns *harder* on the abstract
+for setup (6.150 against 6.202 ns), so the view was not too early or too late at one end: it was about 0.05 ns
+slower than flat in both analyses. The path through bank 2, at slow, read with ``report_checks``:
+
+======================================  ============  ============
+bank 2, ``clk`` pin to ``bist_fail``     abstract      flat
+======================================  ============  ============
+late, clock pin to port                  1.424 ns      1.395 ns
+early, clock pin to port                 1.277 ns      1.230 ns
+slew at the chip's ``bank_output_196``    0.118 ns      0.086 ns
+======================================  ============  ============
+
+Flat, the bank's output buffer ``output241`` saw 0.0062 pF of wire, where the bank's net alone holds 0.0095 pF and
+the chip's 0.0034 pF (sign-off's slow extraction, 1.12 scale). The missing 0.006 pF are the bank net's coupling
+capacitors on its port node ``bist_fail`` (0.0027 pF to ``scan_out``, 0.0033 pF to another net). The timer grounds
+a coupling capacitor on the node of the net being read, and finds that node's net from its pin; read with
+``read_spef -path``, a node named by a block port is the hierarchical pin, whose net is the parent's, so the
+capacitor is dropped. Reading the chip's SPEF alone or the bank's alone gives no wire at all on that driver; both
+together give 0.00619 pF, which is every ground capacitor of both nets and only the coupling capacitors away from
+the port. The bank's own sessions (its abstract and its sign-off) read the same SPEF at the top, where the port is
+a port, and keep them.
+
+``scripts/ground_coupling.py`` now writes a copy of the bank's SPEF with every coupling capacitor grounded on the
+node of its own net, which is what the timer does at factor 1 for every other net, and both flat checks
+(``abstract_vs_flat.tcl`` and ``flat_timing.tcl``) read that copy. On it the same driver sees 0.0129 pF of wire and
+its delay grows from 0.217 to 0.248 ns. ``make ground-coupling-test`` runs the script on a two-net case and on a
+file whose coupling capacitor names no node of its net, which must fail.
+
+Rerun on the closure run's data (commit 36daf97 scripts over 5d7c19a), worst of the ten banks in ns, abstract /
+flat, ``func`` (``bist`` and ``shift`` agree in the same way). Input classes did not move by more than 0.001 ns:
+
+===========  ===============  ===============  ===============  ===============
+class        setup slow       hold slow        setup fast       hold fast
+===========  ===============  ===============  ===============  ===============
+read data    0.051 / 0.051    1.070 / 1.038    6.478 / 6.478    0.330 / 0.312
+BIST fail    6.150 / 6.150    0.969 / 0.948    8.636 / 8.636    0.268 / 0.255
+scan out     3.534 / 3.535    0.639 / 0.622    4.454 / 4.454    0.167 / 0.157
+===========  ===============  ===============  ===============  ===============
+
+Before the change the BIST fail and scan out rows read 6.150 / 6.202, 0.969 / 0.906, 8.636 / 8.653,
+0.268 / 0.242 and 3.534 / 3.575, 0.639 / 0.582, 4.454 / 4.467, 0.167 / 0.145. Setup at the outputs now agrees
+within 0.001 ns, and what is left on hold (0.032 ns at most, read data at slow) is the spread of the flops'
+conditional clock-to-Q arcs that the single table cannot carry. The allowance for hold at the outputs therefore
+drops from 0.060 to 0.055 ns: the 0.044 ns spread that the abstract step reports at slow, plus the 0.010 ns allowed
+everywhere for interpolation. The check passes on that data::
+
+   abstract_vs_flat: 0 failures, tolerance 0.010 ns (0.055 ns for hold at the outputs)
+
+``make flat-timing`` on the same data keeps its worst figures, +0.051 ns setup at slow (read data of bank 8 into
+``u_update``) and +0.080 ns hold at fast. The bank's views and both layouts are unchanged by this; only the flat
+side of the two checks moved.

@@ -169,3 +169,14 @@ record Sign-off excerpts, which its ``report-excerpts`` step wrote.
 
 Not run: ``signoff run --release``, the congestion picture (the committed one
 is from the release run), and the kit's stricter antenna deck.
+
+After this run
+--------------
+
+The closure rerun (its own record, a clean checkout of 36daf97) rebuilt the
+same final DEF and netlist at both levels. In it ``flat-timing-test`` passed
+in its new place, and ``abstract-vs-flat`` passed once the flat side read the
+bank's coupling capacitors on its port nodes; ``chip-check-clock-tree``
+failed with the same figures. ``signoff run --release`` later passed at both
+levels on this run's databases, and the congestion picture was drawn again
+from the rerun.

@@ -106,15 +106,18 @@ A smaller initial density penalty (1e-5) diverged the same way. The regions
 were left out of the release run, and the placement of the capture registers
 stays open.
 
-Congestion of the release run
------------------------------
+Congestion of the closure rerun
+-------------------------------
 
 ``runs/noumea_congestion.png`` is the global router's congestion over the
-release run's global-route database (``scripts/congestion_picture.tcl``,
-drawn at 5 um a pixel and reduced to 700 pixels with ImageMagick's
-``convert -resize 700x -colors 64``). The banks read full, since nothing
-routes over them. The densest areas are the middle of channel A, where the
-logic gathers, and the whole length of channel C, whose horizontal tracks
-carry the read data of banks 7 to 9 to the corridors and the spine; the
-corridors themselves read near full. The global router ended without
-overflow on that run after its extra iterations.
+global-route database of the closure rerun (``make signoff`` from a clean
+checkout of 36daf97, whose final DEF and netlist are byte for byte those of
+the closure run), drawn by ``scripts/congestion_picture.tcl`` at 5 um a pixel
+and reduced to 700 pixels with ImageMagick's ``convert -resize 700x -colors
+64``. The banks read full, since nothing routes over them. The densest areas
+are the middle of channel A, where the logic gathers, and the whole length of
+channel C, whose horizontal tracks carry the read data of banks 7 to 9 to the
+corridors and the spine; the corridors themselves read near full. The global
+router ended without overflow after its extra iterations (Metal2 to Metal5 at
+17.3, 17.2, 9.2 and 7.9% of their resources). The earlier picture, from the
+release run's database, looked the same.

@@ -48,3 +48,7 @@ noumea,noumea_e6_eco_trial,final,0.467,0.00,0.107,,,,315c803
 noumea,noumea_e6b_eco_trial,final,0.475,0.00,0.107,,,,ff601dc
 noumea,closure_signoff,signoff,0.308,0.00,0.104,0,0,680525,ff601dc
 model_bank,closure_signoff,signoff,1.064,0.00,0.226,0,0,19387,ff601dc
+noumea,closure_rerun_signoff,signoff,0.308,0.00,0.104,0,0,680525,36daf97
+model_bank,closure_rerun_signoff,signoff,1.064,0.00,0.226,0,0,19387,36daf97
+noumea,closure_release_bars,signoff_release,0.308,0.00,0.104,0,0,680525,ff601dc
+model_bank,closure_release_bars,signoff_release,1.064,0.00,0.226,0,0,19387,ff601dc

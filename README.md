@@ -9,63 +9,63 @@ byte link. The chip has a 72-pad ring, scan and memory BIST.
 ![Noumea-TBE routed: ten model banks in three rows with 60 um corridors between the bank columns, the tile macros in the south-east slot, the keep-out in the north-east corner, seal ring and pads](runs/noumea_layout.png)
 
 The picture is the routed chip of the closure run (`make signoff` from a clean checkout of commit ff601dc, record
-`runs/noumea_closure_run.rst`).
+`runs/noumea_closure_run.rst`); the closure rerun of commit 36daf97 rebuilt the same final DEF and netlist.
 
 ## Status
 
-Both levels are signed off. The closure run built both from a clean checkout to GDS with seal ring and fill, ran
-both sign-offs, every own check and the hand-off views in 135 minutes:
+Both levels are signed off. The closure rerun built both from a clean checkout of commit 36daf97 to GDS with seal
+ring and fill, ran both sign-offs, every own check and the hand-off views in 145 minutes (record
+`runs/noumea_closure_rerun.rst`):
 
     SIGNOFF PASS model_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
     SIGNOFF PASS noumea: 30 passed; not applicable: frozen, rebuilt, faults, record
-    signoff: 39 passed, 3 failed. Failed: chip-check-clock-tree flat-timing-test abstract-vs-flat
+    signoff: 42 passed, 1 failed. Failed: chip-check-clock-tree
 
-`make signoff` at commit ff601dc rebuilds that database; the commits after it change documents, `signoff/pending`,
-a comment of the ECO script and the order of one step. `signoff run --release` was not run, because two own checks
-stand open. What stands open, each item also in `signoff/pending`:
+`signoff run --release` passed at both levels on the closure run's databases, which the rerun reproduced
+(model_bank 29 passed, noumea 31 passed; the kit's extra DRC rules are left out at a release of over 10,000 cells).
+What stands open, each item also in `signoff/pending` where it has a row:
 
 - Clock skew against the plan's budget (own check). `clk_core` register skew is 0.948 ns at slow against 0.5 ns,
   and the ten banks' clock pins spread over 0.898 ns against 0.25 ns. Three attempts missed it (best 0.658 and
   0.479 ns on run noumea_r2). Sign-off's timing, which these figures feed, passes in every mode and corner.
-- The bank's view against flat timing (own check). bist_fail's output hold at slow is 0.063 ns kinder on the
-  view than flat, against the 0.060 ns allowed for its single clock-to-output table. That path's hold slack is
-  0.906 ns flat.
-- `flat-timing-test` failed in the run only because it started before the chip's final netlist was written. The
-  step now waits for it, and run again on the same data it passed.
 - The sensor and host capture registers are not held at their pads (regions made the placer diverge); their port
   budgets are met.
+
+The bank's view against flat timing, open after the closure run, now passes: the flat side had lost the bank's
+coupling capacitors on its port nodes (`runs/bank_abstract_vs_flat.rst`, last section).
 
 Release 1.0 (commit 1ec2966, record `runs/noumea_release.rst`) is the earlier database, whose chip sign-off failed
 on bank 8's timing, nine slew pins, three clock pins and one AFil.g2 window. The closure run replaces it.
 
 ## Targets and measured results
 
-Figures are from the closure run (`make signoff` from a clean checkout of commit ff601dc): the chip's from its
-sign-off (`noumea`), the bank's from its own (`model_bank`), the rest from the own check named.
+Figures are from the closure rerun (`make signoff` from a clean checkout of commit 36daf97), which gave the same
+figures as the closure run of ff601dc on the same final layout: the chip's from its sign-off (`noumea`), the bank's
+from its own (`model_bank`), the rest from the own check named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, chip | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 5% OCV, every mode | setup +0.308 ns at slow in func and bist (bank 8's read data into `u_update`), +2.322 ns in shift | closure, ff601dc |
-| hold, chip | met at slow, typical and fast in every mode | +0.104 ns at fast, +0.221 ns at typical, +0.133 ns in shift at slow | closure, ff601dc |
-| core clock and hold, bank | as the chip | setup +1.064 ns at slow, hold +0.226 ns, every mode | closure, ff601dc |
-| flat timing (own check) | met in every mode and corner | setup +0.051 ns at slow, hold +0.080 ns at fast | flat-timing, closure, ff601dc |
-| flow timing against sign-off | within 0.1 ns | 0.000 ns on 1,072 endpoints, every mode, slow and fast | chip-correlate, closure, ff601dc |
-| slew, capacitance, fanout | Liberty's limits at every corner | met at both levels | closure, ff601dc |
-| clock-pin slew | at most 150 ps at typical | chip 100.3 ps worst of 4,367 pins; bank met | closure, ff601dc |
-| clock skew (plan) | 0.5 ns registers, 0.25 ns banks | 0.948 ns and 0.898 ns at slow; best 0.658 and 0.479 ns | chip-check-clock-tree, closure, ff601dc; noumea_r2, e972151 |
-| pixels per 1000 waiting cycles | at least 1000 | 1000 | bench workload, closure, ff601dc |
-| frame-end work | at most 2,000 cycles | 438 | bench workload, closure, ff601dc |
-| memory test | at most 25,000 cycles | 20,524 (packet) | bench bist_packet, closure, ff601dc |
-| scan chains | four, at most 1,700 flops each, whole after layout | 1,644, 1,337, 1,492 and 1,492 flops, traced, and shifted on the final netlists (5 runs passed); 22 flops off the chains by design | chip-check-scan and chip-scan-shift, closure, ff601dc |
-| utilization | 52% +- 1 (own check) | 52.1% placed | chip-check-floorplan, closure, ff601dc |
-| die | 16.6 to 16.9 mm2, aspect at most 1.2 | 4,356.00 x 3,867.36 um, 16.85 mm2, aspect 1.126 | closure, ff601dc |
-| static IR drop, chip | 2.0% per rail, func and memory test | VDD 1.37% (16.5 mV), VSS 1.22% (14.7 mV), every bank at its memory-test 16 mW | closure, ff601dc |
-| static IR drop, bank | 1.0% per rail | VDD 0.015%, VSS 0.014% | closure, ff601dc |
-| strap current (own check) | technology LEF's DC limits | met; worst Metal1 0.36 mA/um against 1.0 | chip-check-straps, closure, ff601dc |
-| DRC and LVS | clean | clean at both levels | closure, ff601dc |
-| netlist simulation | every bench run on the synthesized and final netlists | 22 of 22 at the chip | closure, ff601dc |
-| coverage | 90% of lines and branches | chip 99.3% and 98.5%; bank 100% and 100% | closure, ff601dc |
-| mutants | 85% all, 70% control | chip 30 of 30, 16 of 20; bank 30 of 30, 17 of 20 (survivors argued in `runs/mutants_survivors.rst`) | closure, ff601dc |
+| core clock, chip | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 5% OCV, every mode | setup +0.308 ns at slow in func and bist (bank 8's read data into `u_update`), +2.322 ns in shift | closure rerun, 36daf97 |
+| hold, chip | met at slow, typical and fast in every mode | +0.104 ns at fast, +0.221 ns at typical, +0.133 ns in shift at slow | closure rerun, 36daf97 |
+| core clock and hold, bank | as the chip | setup +1.064 ns at slow, hold +0.226 ns, every mode | closure rerun, 36daf97 |
+| flat timing (own check) | met in every mode and corner | setup +0.051 ns at slow, hold +0.080 ns at fast | flat-timing, closure rerun, 36daf97 |
+| flow timing against sign-off | within 0.1 ns | 0.000 ns on 1,072 endpoints, every mode, slow and fast | chip-correlate, closure rerun, 36daf97 |
+| slew, capacitance, fanout | Liberty's limits at every corner | met at both levels | closure rerun, 36daf97 |
+| clock-pin slew | at most 150 ps at typical | chip 100.3 ps worst of 4,367 pins; bank met | closure rerun, 36daf97 |
+| clock skew (plan) | 0.5 ns registers, 0.25 ns banks | 0.948 ns and 0.898 ns at slow; best 0.658 and 0.479 ns | chip-check-clock-tree, closure rerun, 36daf97; noumea_r2, e972151 |
+| pixels per 1000 waiting cycles | at least 1000 | 1000 | bench workload, closure rerun, 36daf97 |
+| frame-end work | at most 2,000 cycles | 438 | bench workload, closure rerun, 36daf97 |
+| memory test | at most 25,000 cycles | 20,524 (packet) | bench bist_packet, closure rerun, 36daf97 |
+| scan chains | four, at most 1,700 flops each, whole after layout | 1,644, 1,337, 1,492 and 1,492 flops, traced, and shifted on the final netlists (5 runs passed); 22 flops off the chains by design | chip-check-scan and chip-scan-shift, closure rerun, 36daf97 |
+| utilization | 52% +- 1 (own check) | 52.1% placed | chip-check-floorplan, closure rerun, 36daf97 |
+| die | 16.6 to 16.9 mm2, aspect at most 1.2 | 4,356.00 x 3,867.36 um, 16.85 mm2, aspect 1.126 | closure rerun, 36daf97 |
+| static IR drop, chip | 2.0% per rail, func and memory test | VDD 1.37% (16.5 mV), VSS 1.22% (14.7 mV), every bank at its memory-test 16 mW | closure rerun, 36daf97 |
+| static IR drop, bank | 1.0% per rail | VDD 0.015%, VSS 0.014% | closure rerun, 36daf97 |
+| strap current (own check) | technology LEF's DC limits | met; worst Metal1 0.36 mA/um against 1.0 | chip-check-straps, closure rerun, 36daf97 |
+| DRC and LVS | clean | clean at both levels | closure rerun, 36daf97 |
+| netlist simulation | every bench run on the synthesized and final netlists | 22 of 22 at the chip | closure rerun, 36daf97 |
+| coverage | 90% of lines and branches | chip 99.3% and 98.5%; bank 100% and 100% | closure rerun, 36daf97 |
+| mutants | 85% all, 70% control | chip 30 of 30, 16 of 20; bank 30 of 30, 17 of 20 (survivors argued in `runs/mutants_survivors.rst`) | closure rerun, 36daf97 |
 
 ## Hand-off
 
