@@ -446,7 +446,9 @@ of ``signoff`` are named by what they report.
      - minor
      - The group is centred on channel A at an 85 um pitch with ``pix_clk``
        in its middle, and the capture registers and FIFO write side sit at
-       the west end of channel A (Noumea-TBE plan, Floorplan).
+       the west end of channel A (Noumea-TBE plan, Floorplan). In the
+       signed-off layout the placer leaves those registers one bank column
+       east; holding them there is open (signoff/pending, capture_registers).
      - Sign-off's port budgets on ``pix_*`` at slow and fast, and the
        floorplan check's pin sides and sensor-group item.
      - fixed

@@ -103,8 +103,55 @@ at the east end) made the global placer diverge at its first iteration::
     [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
 
 A smaller initial density penalty (1e-5) diverged the same way. The regions
-were left out of the release run, and the placement of the capture registers
-stays open.
+were left out of the release run and of the closure run. In the closure run's
+placement the 687 ``clk_pix`` registers of ``u_sensor`` stood at x 1,290 to
+1,681 um (10th to 90th percentile), one bank column east of the west end of
+channel A (x 380 to 1,186 um).
+
+Second attempt: set by hand and held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/noumea/place.tcl`` now sets those 687 registers, sorted by name, on the
+24 rows nearest ``pix_clk`` between banks 0 and 3 (x 400 to 1,167 um, y 2,381
+to 2,472 um) with one free site for each used one, marks them FIRM through
+global placement and frees them for legalization. Placed on the closure
+layout's power grid and timed at slow with placement parasitics
+(``estimate_parasitics -placement``, ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - ``u_sensor`` registers, x and y (10th to 90th percentile)
+     - worst ``clk_core`` setup, TNS
+     - worst ``pix_*`` setup, hold
+   * - closure run
+     - 1,290 to 1,681 um, 2,187 to 2,459 um
+     - -0.572 ns (``rst_n`` of bank 2), -0.86 ns
+     - 6.437 ns, 1.814 ns
+   * - sensor registers held
+     - 485 to 1,107 um, 2,391 to 2,463 um
+     - +0.349 ns, 0
+     - 6.831 ns, 1.497 ns
+   * - sensor and host registers held
+     - 485 to 1,099 um, 2,383 to 2,459 um
+     - -5.658 ns (inside ``u_clutter``), -81.66 ns
+     - 6.831 ns, 1.497 ns
+
+The placer converged in both trials. Holding the 99 ``clk_host`` registers of
+``u_host`` in channel B as well (on the 7 rows at the south edge, 400 um wide,
+centred on ``host_clk``) pulled part of the host's core-side logic across rows
+2 and 3 (``u_host`` registers from y 384 to 2,236 um), and repair buffers
+chained on the long nets; that trial is left out, and the host receiver stays
+where the placer puts it, in channel A.
+
+The sensor trial went through the whole flow as commit 6401d38 (record
+``runs/noumea_sensor_hold_run.rst``). Its layout passed every sign-off check
+but ``record`` in a release run, but its own ``make signoff`` lost the chip's
+sign-off to memory exhaustion, so the placement was taken back out (commit
+c976800) and the signed-off layout keeps the capture registers where the
+placer left them. ``runs/noumea_sensor_hold_placed.png`` is the trial's
+placed chip.
 
 Congestion of the closure rerun
 -------------------------------

@@ -52,3 +52,4 @@ noumea,closure_rerun_signoff,signoff,0.308,0.00,0.104,0,0,680525,36daf97
 model_bank,closure_rerun_signoff,signoff,1.064,0.00,0.226,0,0,19387,36daf97
 noumea,closure_release_bars,signoff_release,0.308,0.00,0.104,0,0,680525,ff601dc
 model_bank,closure_release_bars,signoff_release,1.064,0.00,0.226,0,0,19387,ff601dc
+noumea,sensor_hold_release,signoff_release,0.483,0.00,0.100,0,0,684540,6401d38

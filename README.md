@@ -23,13 +23,16 @@ ring and fill, ran both sign-offs, every own check and the hand-off views in 145
 
 `signoff run --release` passed at both levels on the closure run's databases, which the rerun reproduced
 (model_bank 29 passed, noumea 31 passed; the kit's extra DRC rules are left out at a release of over 10,000 cells).
-What stands open, each item also in `signoff/pending` where it has a row:
+What stands open, each item also in `signoff/pending`:
 
 - Clock skew against the plan's budget (own check). `clk_core` register skew is 0.948 ns at slow against 0.5 ns,
   and the ten banks' clock pins spread over 0.898 ns against 0.25 ns. Three attempts missed it (best 0.658 and
   0.479 ns on run noumea_r2). Sign-off's timing, which these figures feed, passes in every mode and corner.
-- The sensor and host capture registers are not held at their pads (regions made the placer diverge); their port
-  budgets are met.
+- The sensor's capture registers and FIFO write side are not at the west end of channel A, as the plan has them,
+  but one bank column east (x 1,290 to 1,681 um); the host receiver is not in channel B. Their port budgets are met.
+  Holding the sensor's registers by hand (commit 6401d38) put them in place, and its layout passed every sign-off
+  check but `record` at release, with setup +0.483 ns; but that run's recorded chip sign-off was killed at memory
+  exhaustion, so the placement was taken back out until a complete sign-off (`runs/noumea_sensor_hold_run.rst`).
 
 The bank's view against flat timing, open after the closure run, now passes: the flat side had lost the bank's
 coupling capacitors on its port nodes (`runs/bank_abstract_vs_flat.rst`, last section).
