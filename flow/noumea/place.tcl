@@ -32,6 +32,87 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Hold the sensor's capture registers and FIFO write side at its pads
+# Every register of a unit clocked by a link's clock is set on the rows of a
+# box beside the link's pads at half density, and held there while the rest
+# is placed around them. The sensor's registers go to the west end of channel
+# A between banks 0 and 3, centred on pix_clk. Regions made the global placer
+# diverge, so the registers are set by hand instead. The host receiver is
+# not held in channel B: on trial, the host's core-side logic followed it
+# across rows 2 and 3 and the placed setup estimate fell from -0.57 to
+# -5.66 ns.
+proc hold_registers {block clock unit west east bottom top centre axis} {
+  set dbu [$block getDbUnitsPerMicron]
+  set held {}
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    if {[[$pin getNet] getName] eq $clock && [string match $unit.* [$inst getName]]} {
+      lappend held $inst
+    }
+  }
+  if {[llength $held] == 0} {
+    utl::error FLW 32 "place: no register of $unit is clocked by $clock"
+  }
+  set held [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $held]
+  set width 0
+  foreach inst $held {
+    incr width [[$inst getMaster] getWidth]
+  }
+
+  # Take the rows inside the box, nearest the centre first
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $west && [$box xMax] >= $east && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+      set middle [expr {$axis eq "y" ? ([$box yMin] + [$box yMax]) / 2 : $centre}]
+      lappend rows [list [expr {abs($middle - $centre)}] [$box yMin] $row]
+    }
+  }
+  set needed [expr {int(ceil(2.0 * $width / ($east - $west)))}]
+  if {$needed > [llength $rows]} {
+    utl::error FLW 30 "place: [llength $held] registers of $unit need $needed rows, the box has [llength $rows]"
+  }
+  if {$axis eq "y"} {
+    set rows [lrange [lsort -real -index 0 $rows] 0 [expr {$needed - 1}]]
+  } else {
+    set rows [lrange [lsort -real -index 1 $rows] 0 [expr {$needed - 1}]]
+  }
+  set rows [lmap entry [lsort -real -index 1 $rows] {lindex $entry 2}]
+
+  # Fill the rows from the west, one site free for each site used
+  set site [[lindex $rows 0] getSpacing]
+  set index 0
+  foreach row $rows {
+    set x $west
+    set y [[$row getBBox] yMin]
+    while {$index < [llength $held]} {
+      set inst [lindex $held $index]
+      set cell [[$inst getMaster] getWidth]
+      if {$x + $cell > $east} break
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + 2 * int(ceil(double($cell) / $site)) * $site}]
+      incr index
+    }
+  }
+  if {$index < [llength $held]} {
+    utl::error FLW 31 "place: [expr {[llength $held] - $index}] registers of $unit found no place"
+  }
+  puts [format "place: held %d registers of %s (%s) on %d rows, x %.1f to %.1f um, y %.1f to %.1f um" \
+    [llength $held] $unit $clock [llength $rows] [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] \
+    [expr {double([[[lindex $rows 0] getBBox] yMin]) / $dbu}] [expr {double([[[lindex $rows end] getBBox] yMax]) / $dbu}]]
+  return $held
+}
+set dbu [$block getDbUnitsPerMicron]
+set upper [[$block findInst u_core.u_bank0] getBBox]
+set lower [[$block findInst u_core.u_bank3] getBBox]
+set pad [[$block findBTerm pix_clk] getBBox]
+set held_registers [hold_registers $block u_core.clk_pix u_core.u_sensor \
+  [expr {[$upper xMin] + 20 * $dbu}] [expr {[$upper xMax] - 20 * $dbu}] [$lower yMax] [$upper yMin] \
+  [expr {([$pad yMin] + [$pad yMax]) / 2}] y]
+
 # Place globally
 # Logic fills only the channels, at about an eighth of their free area, so a
 # modest target density keeps each unit together near its pins. The repairs
@@ -40,6 +121,9 @@ foreach bterm [$block getBTerms] {
 # (OpenSTA issue 398) on the revised floorplan, with one thread as with eight.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.55 -pad_left 1 -pad_right 1
 puts "place: global placement done"
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
