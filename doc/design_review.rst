@@ -446,9 +446,10 @@ of ``signoff`` are named by what they report.
      - minor
      - The group is centred on channel A at an 85 um pitch with ``pix_clk``
        in its middle, and the capture registers and FIFO write side sit at
-       the west end of channel A (Noumea-TBE plan, Floorplan). In the
-       signed-off layout the placer leaves those registers one bank column
-       east; holding them there is open (signoff/pending, capture_registers).
+       the west end of channel A (Noumea-TBE plan, Floorplan). The placement
+       stage sets those registers on the rows nearest ``pix_clk`` and holds
+       them through global placement; in the signed-off layout they stand at
+       x 486 to 1,109 um.
      - Sign-off's port budgets on ``pix_*`` at slow and fast, and the
        floorplan check's pin sides and sensor-group item.
      - fixed

@@ -380,10 +380,9 @@ These points have not been shown by any run:
 Measured figures
 ----------------
 
-Unless a row names another run, the figures come from the closure run of
-both levels (``make signoff`` from a clean checkout of commit ff601dc), whose
-sign-offs passed at both levels. The closure rerun (a clean checkout of commit
-36daf97) rebuilt the same final layout and gave the same figures. Timing
+Unless a row names another run, the figures come from the sensor-hold rerun
+of both levels (``make signoff`` from a clean checkout of commit c928610),
+whose sign-offs passed at both levels. Timing
 by mode and corner, the port budgets and the IR drop of both levels are listed
 in full in the run record Sign-off excerpts, which ``make report-excerpts``
 writes.
@@ -398,33 +397,33 @@ writes.
      - 4,356.00 x 3,867.36 um (16.85 mm2), core 3,615.84 x 3,126.06 um
      -
    * - setup at slow, func and bist
-     - +0.308 ns (bank 8's read data into ``u_update``)
+     - +0.483 ns (bank 9's read data into ``u_update``)
      -
    * - hold
-     - +0.104 ns at fast, +0.221 ns at typical, +0.133 ns in shift at slow
+     - +0.100 ns at fast, +0.193 ns at typical, +0.349 ns at slow in every mode
      -
    * - slew and capacitance
      - every pin within Liberty's limits at every corner
      -
    * - clock-pin slew at typical
-     - 100.3 ps worst of 4,367 pins
+     - 78.4 ps worst of 4,367 pins
      -
    * - static IR drop, chip, banks at 16 mW each
-     - ``VDD`` 1.37% (16.5 mV), ``VSS`` 1.22% (14.7 mV)
+     - ``VDD`` 1.37% (16.5 mV), ``VSS`` 1.22% (14.6 mV)
      -
    * - static IR drop, bank
      - ``VDD`` 0.015%, ``VSS`` 0.014% in func, ``VDD`` 0.032%, ``VSS`` 0.020% in the memory test
      - bank signoff_full, ``make bank-ir``
    * - power at typical, bench workload
-     - 211.3 mW estimated, with the banks counted at 16 mW each
+     - 212.0 mW estimated, with the banks counted at 16 mW each
      -
    * - memory test
      - 20,524 cycles from a packet, 20,515 from the pins, all twelve macros pass
      - bench runs bist_packet and bist_pins (pins figure from the release run)
    * - scan chains
-     - 1,644, 1,337, 1,492 and 1,492 flip-flops, 0 mismatches in the shift
+     - 1,629, 1,352, 1,492 and 1,492 flip-flops, 0 mismatches in the shift
        simulation
      - ``make chip-scan-shift``
    * - flat timing
-     - setup +0.051 ns at slow, hold +0.080 ns at fast
+     - setup +0.206 ns at slow, hold +0.071 ns at fast
      - ``make flat-timing``

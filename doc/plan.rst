@@ -669,7 +669,9 @@ Pads, slots and the spine
 The 19 sensor pads span 1.6 mm at an 85 um pitch, longer than channel A (760
 um), so the group is centred on channel A with ``pix_clk`` in its middle. The
 sensor capture registers and the FIFO write side sit at the west end of channel
-A. The result group (10 pads with an I/O supply pair at each end, 90 um pitch)
+A: the placement stage sets them on the rows nearest ``pix_clk`` between banks
+0 and 3 and holds them through global placement, since the placer alone left
+them a bank column east and regions made it diverge. The result group (10 pads with an I/O supply pair at each end, 90 um pitch)
 ends 20 um below the keep-out, beside the east end of channel A and the
 north-east slot where the result link's port registers sit. ``clk`` stands
 under the spine, where the clock trunk rises. The host pads are at the west end

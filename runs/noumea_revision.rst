@@ -90,9 +90,9 @@ early leaves on the extracted arrivals.
 Capture registers at their pads
 -------------------------------
 
-The release run's placement (``runs/noumea_placed.png``) gathers the logic in
+The release run's placement gathered the logic in
 the middle of channel A. The sensor's capture registers and FIFO write side
-do not sit at the west end of channel A, and the host's capture registers
+did not sit at the west end of channel A, and the host's capture registers
 not in channel B; sign-off's port budgets on ``pix_*`` and ``host_*`` are met
 there all the same. Holding the registers of each link's clock in an
 inclusive region at its pads (689 ``clk_pix`` registers at the west end of
@@ -149,9 +149,65 @@ The sensor trial went through the whole flow as commit 6401d38 (record
 ``runs/noumea_sensor_hold_run.rst``). Its layout passed every sign-off check
 but ``record`` in a release run, but its own ``make signoff`` lost the chip's
 sign-off to memory exhaustion, so the placement was taken back out (commit
-c976800) and the signed-off layout keeps the capture registers where the
-placer left them. ``runs/noumea_sensor_hold_placed.png`` is the trial's
-placed chip.
+c976800). It was put back (commit c928610), and a clean ``make signoff`` of
+that commit, alone on the machine, signed the layout off at both levels
+with the same final DEF and netlist as the trial (same record, last
+section). The signed-off layout now has the sensor's registers at the west
+end of channel A; ``runs/noumea_placed.png`` is its placed chip with its
+cells. The host receiver stays in channel A.
+
+Host receiver in channel B: second and third attempts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both were run on the placement of the sensor-hold rerun (commit c928610,
+the same ``pdn.odb``), with ``flow/noumea/trials/place_host_receiver.patch``
+applied to the placement script: the host's ``clk_host`` registers, less
+those excluded, set on the rows at the south edge of channel B, 400 um wide
+and centred on ``host_clk`` (x 1,670 to 2,070 um), and held through global
+placement as the sensor's are. The later stages ran unchanged up to global
+routing. Placement figures are from
+``flow/noumea/trials/placement_estimate.tcl`` (slow, ideal clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - registers held in channel B
+     - worst ``clk_core`` setup at placement
+     - global routing
+   * - sensor-hold rerun (signed off)
+     - none
+     - +0.349 ns (``rst_n`` of bank 7), 0 of the 2,000 worst below 0
+     - 0 overflow, 5.88 m
+   * - second attempt
+     - 57: all but ``held_*`` (the 40-bit packet handed to the core, its
+       toggle and error flag)
+     - -0.661 ns (``rst_n`` of bank 9), 8 below 0
+     - 7,538 overflow after 50 extra iterations (5,206 on Metal3), 6.80 m;
+       stopped (GRT-0116)
+   * - third attempt
+     - 5: the capture registers ``data_in`` and ``valid_in`` only
+     - -0.510 ns (``rst_n`` of bank 2), 1 below 0
+     - 0 overflow, 5.94 m; after its repair, setup +0.02 ns (bank 1's read
+       data into ``u_update``) against +0.49 ns on the signed-off layout
+
+In the second attempt the 40 ``held_packet`` registers followed the
+receiver to the south edge (y 393 to 461 um), and the host's core side
+(578 registers) spread from y 393 to 2,298 um, through the spine lane
+between rows 2 and 3 (``packet_address`` at y 1,153 to 1,368 um). The
+packet's fan-out into the command decoder and the read-back paths then
+crossed both bank rows, which added 0.92 m of wire.
+
+In the third attempt only the capture stage moves. The deserializer, the
+hand-off and the core side stay in channel A (``packet_shift`` at y 2,192
+to 2,374 um), the five capture registers drive 1.8 mm to them at
+``clk_host``'s 40 ns, and the chip routes globally without overflow. Its
+setup at global routing fell by 0.47 ns on the banks' read paths, which the
+capture registers do not touch: global placement settled the core
+differently around them. It was not carried through routing and sign-off.
+The host receiver as the plan has it, with its hand-off to the core, did
+not fit in channel B in the first two attempts; the third holds only its
+capture stage and is the candidate for a full run.
 
 Congestion of the closure rerun
 -------------------------------

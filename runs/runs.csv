@@ -53,3 +53,8 @@ model_bank,closure_rerun_signoff,signoff,1.064,0.00,0.226,0,0,19387,36daf97
 noumea,closure_release_bars,signoff_release,0.308,0.00,0.104,0,0,680525,ff601dc
 model_bank,closure_release_bars,signoff_release,1.064,0.00,0.226,0,0,19387,ff601dc
 noumea,sensor_hold_release,signoff_release,0.483,0.00,0.100,0,0,684540,6401d38
+noumea,sensor_hold_rerun_signoff,signoff,0.483,0.00,0.100,0,0,684535,c928610
+model_bank,sensor_hold_rerun_signoff,signoff,1.064,0.00,0.226,0,0,19387,c928610
+noumea,sensor_hold_rerun_release,signoff_release,0.483,0.00,0.100,0,0,684535,c928610
+noumea,host_receiver_trial_2,route_global,,,,7538,,,c928610
+noumea,host_receiver_trial_3,route_global,0.02,0.00,-0.13,0,,,c928610

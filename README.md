@@ -8,67 +8,73 @@ byte link. The chip has a 72-pad ring, scan and memory BIST.
 
 ![Noumea-TBE routed: ten model banks in three rows with 60 um corridors between the bank columns, the tile macros in the south-east slot, the keep-out in the north-east corner, seal ring and pads](runs/noumea_layout.png)
 
-The picture is the routed chip of the closure run (`make signoff` from a clean checkout of commit ff601dc, record
-`runs/noumea_closure_run.rst`); the closure rerun of commit 36daf97 rebuilt the same final DEF and netlist.
+The picture is the routed chip of the sensor-hold rerun (`make signoff` from a clean checkout of commit c928610,
+record `runs/noumea_sensor_hold_run.rst`, last section).
 
 ## Status
 
-Both levels are signed off. The closure rerun built both from a clean checkout of commit 36daf97 to GDS with seal
-ring and fill, ran both sign-offs, every own check and the hand-off views in 145 minutes (record
-`runs/noumea_closure_rerun.rst`):
+Both levels are signed off. The sensor-hold rerun built both from a clean checkout of commit c928610 to GDS with seal
+ring and fill, ran both sign-offs, every own check and the hand-off views in 169 minutes (record
+`runs/noumea_sensor_hold_run.rst`, last section):
 
     SIGNOFF PASS model_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
     SIGNOFF PASS noumea: 30 passed; not applicable: frozen, rebuilt, faults, record
     signoff: 42 passed, 1 failed. Failed: chip-check-clock-tree
 
-`signoff run --release` passed at both levels on the closure run's databases, which the rerun reproduced
-(model_bank 29 passed, noumea 31 passed; the kit's extra DRC rules are left out at a release of over 10,000 cells).
+Its layout holds the sensor's capture registers and FIFO write side at the west end of channel A, as the plan has
+them (x 486 to 1,109 um), where the closure rerun of commit 36daf97 (`runs/noumea_closure_rerun.rst`) left them one
+bank column east. `signoff run --release` on its chip passed (noumea 31 passed, 48 minutes); the bank's release run
+passed on the same bank DEF and netlist in the closure rerun (model_bank 29 passed). The kit's extra DRC rules are left
+out at a release of over 10,000 cells.
+
 What stands open, each item also in `signoff/pending`:
 
-- Clock skew against the plan's budget (own check). `clk_core` register skew is 0.948 ns at slow against 0.5 ns,
-  and the ten banks' clock pins spread over 0.898 ns against 0.25 ns. Three attempts missed it (best 0.658 and
-  0.479 ns on run noumea_r2). Sign-off's timing, which these figures feed, passes in every mode and corner.
-- The sensor's capture registers and FIFO write side are not at the west end of channel A, as the plan has them,
-  but one bank column east (x 1,290 to 1,681 um); the host receiver is not in channel B. Their port budgets are met.
-  Holding the sensor's registers by hand (commit 6401d38) put them in place, and its layout passed every sign-off
-  check but `record` at release, with setup +0.483 ns; but that run's recorded chip sign-off was killed at memory
-  exhaustion, so the placement was taken back out until a complete sign-off (`runs/noumea_sensor_hold_run.rst`).
-
-The bank's view against flat timing, open after the closure run, now passes: the flat side had lost the bank's
-coupling capacitors on its port nodes (`runs/bank_abstract_vs_flat.rst`, last section).
+- Clock skew against the plan's budget (own check). `clk_core` register skew is 0.940 ns at slow against 0.5 ns,
+  and the ten banks' clock pins spread over 0.822 ns against 0.25 ns. Three attempts missed it (best 0.658 and
+  0.479 ns on run noumea_r2). Sign-off's timing, which these figures feed, passes in every mode and corner. The
+  causes are read in `runs/noumea_clock_taps_trial.rst`: channel B's registers hang on 1.2 mm wires from the tree's
+  last level in channel C, the BIST clock gate hangs at the end of the banks' tree, and the banks far from that
+  tree's root get repeater chains. A trial at the clock-tree stage that taps late groups on earlier tree nets
+  brought the banks' spread from 0.890 to 0.152 ns at placement, but not the registers' skew; it is not in the flow.
+- The host receiver is not in channel B, as the plan has it, but in channel A. Its port budgets are met. Three
+  attempts at placement (`runs/noumea_revision.rst`, Capture registers at their pads): the whole receiver held in
+  channel B pulled the host's core side across both bank rows (setup -5.66 ns at placement); all but the 40-bit
+  hand-off overflowed global routing (7,538, 0.92 m more wire); the five capture registers alone route without
+  overflow with setup +0.02 ns at global routing, not yet carried through layout and sign-off.
 
 Release 1.0 (commit 1ec2966, record `runs/noumea_release.rst`) is the earlier database, whose chip sign-off failed
-on bank 8's timing, nine slew pins, three clock pins and one AFil.g2 window. The closure run replaces it.
+on bank 8's timing, nine slew pins, three clock pins and one AFil.g2 window. The closure runs replace it.
 
 ## Targets and measured results
 
-Figures are from the closure rerun (`make signoff` from a clean checkout of commit 36daf97), which gave the same
-figures as the closure run of ff601dc on the same final layout: the chip's from its sign-off (`noumea`), the bank's
-from its own (`model_bank`), the rest from the own check named.
+Figures are from the sensor-hold rerun (`make signoff` from a clean checkout of commit c928610): the chip's from its
+sign-off (`noumea`), the bank's from its own (`model_bank`), the rest from the own check or bench run named. The
+bank's final DEF and netlist are those of the closure rerun.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, chip | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 5% OCV, every mode | setup +0.308 ns at slow in func and bist (bank 8's read data into `u_update`), +2.322 ns in shift | closure rerun, 36daf97 |
-| hold, chip | met at slow, typical and fast in every mode | +0.104 ns at fast, +0.221 ns at typical, +0.133 ns in shift at slow | closure rerun, 36daf97 |
-| core clock and hold, bank | as the chip | setup +1.064 ns at slow, hold +0.226 ns, every mode | closure rerun, 36daf97 |
-| flat timing (own check) | met in every mode and corner | setup +0.051 ns at slow, hold +0.080 ns at fast | flat-timing, closure rerun, 36daf97 |
-| flow timing against sign-off | within 0.1 ns | 0.000 ns on 1,072 endpoints, every mode, slow and fast | chip-correlate, closure rerun, 36daf97 |
-| slew, capacitance, fanout | Liberty's limits at every corner | met at both levels | closure rerun, 36daf97 |
-| clock-pin slew | at most 150 ps at typical | chip 100.3 ps worst of 4,367 pins; bank met | closure rerun, 36daf97 |
-| clock skew (plan) | 0.5 ns registers, 0.25 ns banks | 0.948 ns and 0.898 ns at slow; best 0.658 and 0.479 ns | chip-check-clock-tree, closure rerun, 36daf97; noumea_r2, e972151 |
-| pixels per 1000 waiting cycles | at least 1000 | 1000 | bench workload, closure rerun, 36daf97 |
-| frame-end work | at most 2,000 cycles | 438 | bench workload, closure rerun, 36daf97 |
-| memory test | at most 25,000 cycles | 20,524 (packet) | bench bist_packet, closure rerun, 36daf97 |
-| scan chains | four, at most 1,700 flops each, whole after layout | 1,644, 1,337, 1,492 and 1,492 flops, traced, and shifted on the final netlists (5 runs passed); 22 flops off the chains by design | chip-check-scan and chip-scan-shift, closure rerun, 36daf97 |
-| utilization | 52% +- 1 (own check) | 52.1% placed | chip-check-floorplan, closure rerun, 36daf97 |
-| die | 16.6 to 16.9 mm2, aspect at most 1.2 | 4,356.00 x 3,867.36 um, 16.85 mm2, aspect 1.126 | closure rerun, 36daf97 |
-| static IR drop, chip | 2.0% per rail, func and memory test | VDD 1.37% (16.5 mV), VSS 1.22% (14.7 mV), every bank at its memory-test 16 mW | closure rerun, 36daf97 |
-| static IR drop, bank | 1.0% per rail | VDD 0.015%, VSS 0.014% | closure rerun, 36daf97 |
-| strap current (own check) | technology LEF's DC limits | met; worst Metal1 0.36 mA/um against 1.0 | chip-check-straps, closure rerun, 36daf97 |
-| DRC and LVS | clean | clean at both levels | closure rerun, 36daf97 |
-| netlist simulation | every bench run on the synthesized and final netlists | 22 of 22 at the chip | closure rerun, 36daf97 |
-| coverage | 90% of lines and branches | chip 99.3% and 98.5%; bank 100% and 100% | closure rerun, 36daf97 |
-| mutants | 85% all, 70% control | chip 30 of 30, 16 of 20; bank 30 of 30, 17 of 20 (survivors argued in `runs/mutants_survivors.rst`) | closure rerun, 36daf97 |
+| core clock, chip | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 5% OCV, every mode | setup +0.483 ns at slow in func and bist (bank 9's read data into `u_update`), +1.043 ns in shift (`res_clk` output) | sensor-hold rerun, c928610 |
+| hold, chip | met at slow, typical and fast in every mode | +0.100 ns at fast, +0.193 ns at typical, +0.349 ns at slow | sensor-hold rerun, c928610 |
+| core clock and hold, bank | as the chip | setup +1.064 ns at slow, hold +0.226 ns, every mode | sensor-hold rerun, c928610 |
+| flat timing (own check) | met in every mode and corner | setup +0.206 ns at slow, hold +0.071 ns at fast | flat-timing, sensor-hold rerun, c928610 |
+| flow timing against sign-off | within 0.1 ns | 0.000 ns on 1,072 endpoints, every mode, slow and fast | chip-correlate, sensor-hold rerun, c928610 |
+| slew, capacitance, fanout | Liberty's limits at every corner | met at both levels | sensor-hold rerun, c928610 |
+| clock-pin slew | at most 150 ps at typical | chip 78.4 ps worst of 4,367 pins; bank 31.8 ps | sensor-hold rerun, c928610 |
+| clock skew (plan) | 0.5 ns registers, 0.25 ns banks | 0.940 ns and 0.822 ns at slow; best 0.658 and 0.479 ns | chip-check-clock-tree, sensor-hold rerun, c928610; noumea_r2, e972151 |
+| sensor capture registers (plan) | at the west end of channel A | x 486 to 1,109 um, y 2,391 to 2,463 um (10th to 90th percentile) | sensor-hold rerun, c928610 |
+| pixels per 1000 waiting cycles | at least 1000 | 1000 | bench workload, sensor-hold rerun, c928610 |
+| frame-end work | at most 2,000 cycles | 438 | bench workload, sensor-hold rerun, c928610 |
+| memory test | at most 25,000 cycles | 20,524 (packet) | bench bist_packet, sensor-hold rerun, c928610 |
+| scan chains | four, at most 1,700 flops each, whole after layout | 1,629, 1,352, 1,492 and 1,492 flops, traced, and shifted on the final netlists (5 runs passed); 22 flops off the chains by design | chip-check-scan and chip-scan-shift, sensor-hold rerun, c928610 |
+| utilization | 52% +- 1 (own check) | 52.1% placed | chip-check-floorplan, sensor-hold rerun, c928610 |
+| die | 16.6 to 16.9 mm2, aspect at most 1.2 | 4,356.00 x 3,867.36 um, 16.85 mm2, aspect 1.126 | sensor-hold rerun, c928610 |
+| static IR drop, chip | 2.0% per rail, func and memory test | VDD 1.37% (16.5 mV), VSS 1.22% (14.6 mV), every bank at its memory-test 16 mW | sensor-hold rerun, c928610 |
+| static IR drop, bank | 1.0% per rail | VDD 0.015%, VSS 0.014% | sensor-hold rerun, c928610 |
+| strap current (own check) | technology LEF's DC limits | met; worst Metal1 0.43 mA/um against 1.0 | chip-check-straps, sensor-hold rerun, c928610 |
+| DRC and LVS | clean | clean at both levels | sensor-hold rerun, c928610 |
+| netlist simulation | every bench run on the synthesized and final netlists | 22 of 22 at the chip | sensor-hold rerun, c928610 |
+| coverage | 90% of lines and branches | chip 99.3% and 98.5%; bank 100% and 100% | sensor-hold rerun, c928610 |
+| mutants | 85% all, 70% control | chip 30 of 30, 16 of 20; bank 29 of 30, 17 of 20 (survivors argued in `runs/mutants_survivors.rst`) | sensor-hold rerun, c928610 |
 
 ## Hand-off
 
