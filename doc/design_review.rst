@@ -488,10 +488,11 @@ of ``signoff`` are named by what they report.
        sign-off's slack at slow. On the run of commit 1ec2966 the banks'
        pins spread over 0.935 ns at slow, with bank 8 latest. On release 1.0
        (sensor-hold rerun, commit c928610) the read paths meet setup at slow
-       with +0.483 ns; the banks' pins still spread over 0.822 ns, which the
-       row clock_tree of signoff/pending keeps open.
-     - fixed for the read path budget (sensor-hold rerun, c928610); the
-       pins' spread open (signoff/pending, clock_tree)
+       with +0.483 ns; the banks' pins still spread over 0.822 ns. On
+       release 1.1 (``make signoff`` of commit 8a65215) the banks' pins lie
+       at 2.634 to 2.737 ns at slow, a spread of 0.103 ns, and the read paths
+       meet setup at slow with +0.273 ns.
+     - fixed (release 1.1, commit 8a65215)
    * - G3
      - Revised floorplan. TopMetal1 is obstructed over every bank, so a
        corridor's rows get supply only from TopMetal1 straps that fall inside
@@ -518,8 +519,10 @@ of ``signoff`` are named by what they report.
        Liberty's limit at every corner and mode. A bank pin over 150 ps at
        typical fails sign-off's clocks check.
      - Sign-off's clocks check and the own clock-tree check on the final
-       layout of release 1.1.
-     - fixed in the plan; figures open until the release run
+       layout of release 1.1 (``make signoff`` of commit 8a65215): clock-pin
+       slew 103.6 ps worst at typical, no tree pin over Liberty's limit at
+       any corner or mode.
+     - fixed
    * - K2
      - Clock tree. The 0.5 ns register budget is justified by paths that
        keep about 0.5 ns at global route, so a path at +0.40 ns with a late
@@ -530,9 +533,10 @@ of ``signoff`` are named by what they report.
        branches it does not share, is sign-off's check in every mode at slow
        and fast. The hub topology (every root's line starts at the top of
        the trunk) keeps the unshared branches short.
-     - Sign-off's setup and hold on the release run; setup at global route
-       in the trials of runs/noumea_clock_structure.rst.
-     - fixed in the plan; figures open until the release run
+     - Sign-off's setup and hold on release 1.1 (``make signoff`` of commit
+       8a65215): setup +0.273 ns at slow, hold +0.103 ns at fast, every mode;
+       setup at global route in the trials of runs/noumea_clock_structure.rst.
+     - fixed
    * - K3
      - Clock tree. The bank aim is the median of all registers, not of the
        ``u_update`` registers that capture the read data, and "within
@@ -562,8 +566,9 @@ of ``signoff`` are named by what they report.
        the ECO, t12 reads 0.370, 0.302 and 0.258 ns of register skew and
        0.103, 0.087 and 0.102 ns of bank spread at slow, typical and fast
        (own clock-tree check on sign-off's extraction,
-       runs/noumea_clock_structure.rst).
-     - fixed on the routed trial; the release run still to show it
+       runs/noumea_clock_structure.rst). Release 1.1 (``make signoff`` of
+       commit 8a65215) reads the same figures.
+     - fixed
    * - K5
      - Clock tree. The structure is laid for func mode only; the clock
        muxes' scan inputs, ``clk_res`` and the ECO's modes are not covered.
@@ -573,9 +578,11 @@ of ``signoff`` are named by what they report.
        muxes select ``clk`` from channel A's roots. Shift hold is repaired
        after the tree at fast and slow and is sign-off's check in shift
        mode. ``clk_res`` keeps its divider and local tree as before.
-     - Sign-off's hold in shift mode and the scan shift simulation on the
-       release run.
-     - fixed in the plan; figures open until the release run
+     - Sign-off's hold in shift mode and the scan shift simulation on
+       release 1.1 (``make signoff`` of commit 8a65215): shift hold +0.124 ns
+       at fast, +0.230 ns at typical, +0.330 ns at slow; the shift simulation
+       passed its 5 runs.
+     - fixed
    * - K6
      - Clock tree. Lockup latches hang on the nearest leaf, which can belong
        to the capturing tree, and crossings between roots are not bounded.
@@ -613,8 +620,9 @@ of ``signoff`` are named by what they report.
        the plan says so. The ECO's two func rounds also set the banks'
        stages again on the extracted wires, so their spread is measured
        after the last change.
-     - The own clock-tree check on the release run.
-     - fixed in the plan
+     - The own clock-tree check on release 1.1 (``make signoff`` of commit
+       8a65215), 0 failures.
+     - fixed
    * - K10
      - Clock tree. The BIST registers were placed under both channel C's
        root and the gate; the tiles' channel was unclear.

@@ -354,23 +354,17 @@ input delay, a LEF pin or a Liberty pin removed.
 Open items
 ----------
 
-The chip is not signed off. The items below are open, and their figures are in
-the table that follows.
+Release 1.1 (commit 8a65215) is signed off at both levels, and every own
+check of ``make signoff`` passes; no item is open. What it leaves thin:
 
-- One setup path misses at the slow corner in func and bist, and one hold path
-  at the fast and typical corners in every mode, both at bank 8, whose clock
-  pin the clock tree reaches with 1.18 ns of slew.
-- Nine pins exceed Liberty's slew limit at the slow corner, bank 8's clock pin
-  exceeds its view's 0.8 ns, one tile macro output exceeds its capacitance
-  limit and one buffer drives nine loads.
-- Three clock pins of the memory-test sequencer exceed the 150 ps clock-slew
-  target at the typical corner.
-- One 800 x 800 um window at the north-east corner, over the keep-out and the
-  pad corner, has less than the 25% Activ coverage that the kit asks.
-- The clock tree misses the plan's skew budget, flat timing repeats bank 8's
-  misses, the bank's view is 3 ps kinder than flat on one output hold, and the
-  core's Metal1 rail below the two corridors carries more current than its DC
-  limit.
+- Setup at the slow corner is +0.273 ns in func and bist, on bank 9's read
+  data into ``u_update``, where release 1.0 kept +0.483 ns. The bank's clock
+  parts from the registers' early on the trunk, so the derate counts on about
+  4 ns of clock that launch and capture do not share. The flat timing of both
+  levels keeps +0.005 ns on that path.
+- Clock insertion at slow is 3.06 to 3.43 ns at the registers and about
+  2.7 ns at the banks' pins, against 2.58 to 3.52 ns at the registers on
+  release 1.0.
 
 These points have not been shown by any run:
 
@@ -386,8 +380,8 @@ These points have not been shown by any run:
 Measured figures
 ----------------
 
-Unless a row names another run, the figures come from the sensor-hold rerun
-of both levels (``make signoff`` from a clean checkout of commit c928610),
+Unless a row names another run, the figures come from release 1.1's run of
+both levels (``make signoff`` from a clean checkout of commit 8a65215),
 whose sign-offs passed at both levels. Timing
 by mode and corner, the port budgets and the IR drop of both levels are listed
 in full in the run record Sign-off excerpts, which ``make report-excerpts``
@@ -403,33 +397,33 @@ writes.
      - 4,356.00 x 3,867.36 um (16.85 mm2), core 3,615.84 x 3,126.06 um
      -
    * - setup at slow, func and bist
-     - +0.483 ns (bank 9's read data into ``u_update``)
+     - +0.273 ns (bank 9's read data into ``u_update``)
      -
    * - hold
-     - +0.100 ns at fast, +0.193 ns at typical, +0.349 ns at slow in every mode
+     - +0.103 ns at fast, +0.206 ns at typical, +0.330 ns at slow, worst of every mode
      -
    * - slew and capacitance
      - every pin within Liberty's limits at every corner
      -
    * - clock-pin slew at typical
-     - 78.4 ps worst of 4,367 pins
+     - 103.6 ps worst of 4,367 pins
      -
    * - static IR drop, chip, banks at 16 mW each
-     - ``VDD`` 1.37% (16.5 mV), ``VSS`` 1.22% (14.6 mV)
+     - ``VDD`` 1.36% (16.3 mV), ``VSS`` 1.19% (14.3 mV)
      -
    * - static IR drop, bank
      - ``VDD`` 0.015%, ``VSS`` 0.014% in func, ``VDD`` 0.032%, ``VSS`` 0.020% in the memory test
      - bank signoff_full, ``make bank-ir``
    * - power at typical, bench workload
-     - 212.0 mW estimated, with the banks counted at 16 mW each
+     - 209.6 mW estimated, with the banks counted at 16 mW each
      -
    * - memory test
      - 20,524 cycles from a packet, 20,515 from the pins, all twelve macros pass
-     - bench runs bist_packet and bist_pins (pins figure from the release run)
+     - bench runs bist_packet and bist_pins
    * - scan chains
      - 1,629, 1,352, 1,492 and 1,492 flip-flops, 0 mismatches in the shift
        simulation
      - ``make chip-scan-shift``
    * - flat timing
-     - setup +0.206 ns at slow, hold +0.071 ns at fast
+     - setup +0.005 ns at slow, hold +0.090 ns at fast
      - ``make flat-timing``

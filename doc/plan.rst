@@ -729,7 +729,10 @@ from the pads, its five ports keep 19.054 ns of setup at slow (19.938 typical,
 20.470 fast) and 2.013, 1.964 and 1.961 ns of hold at slow, typical and fast in
 func mode. In shift mode, where ``host_data[3:0]`` and ``host_valid`` feed the
 scan chains' heads, the six ports keep 20.199 ns of setup at slow and 0.747,
-1.077 and 1.303 ns of hold at slow, typical and fast. Capture is on the
+1.077 and 1.303 ns of hold at slow, typical and fast. Release 1.1 (commit
+8a65215), with the clock structure, keeps 19.723, 20.392 and 20.792 ns of setup
+and 1.962, 1.951 and 1.963 ns of hold in func mode, and in shift mode 21.058 ns
+of setup at slow and 0.487, 0.988 and 1.284 ns of hold. Capture is on the
 forwarded ``host_clk``, so nothing at the pads is asynchronous, and the
 crossing into ``clk_core`` stays at the packet hand-off. The capture registers
 are left to the placer, and sign-off checks their skew at the ports.

@@ -26,16 +26,16 @@ own ``sg13g2_buf_8`` (``clkbuf_macro``) at the root buffer's output. The SRAM is
 flops at slow, which eases both its hold and its read path. The buffer distance sets the depth of the register tree.
 At 200 um it has four levels, 0.59 to 0.60 ns of insertion at slow, and 161 hold buffers.
 
-====================  =========  ========  ========  =========  ============  ============
-run                   SRAM clk   flop clk  setup     hold       hold buffers  cell area
-                      (slow)     (slow)    WNS       WNS                      um2
-====================  =========  ========  ========  =========  ============  ============
-SRAM on tree          0.86 ns    0.31 ns   0.66 ns   0.14 ns    243           19,559
-no insertion delay    on tree    0.27-0.72 0.72 ns   0.14 ns    206           18,768
-own buffer, 100 um    0.25 ns    0.67 ns   1.17 ns   0.15 ns    152           17,861
-own buffer, 200 um    0.29 ns    0.59 ns   1.06 ns   0.15 ns    161           17,960
-own buffer, 400 um    0.36 ns    0.51-0.55 0.91 ns   0.15 ns    180           18,223
-====================  =========  ========  ========  =========  ============  ============
+====================  =========  =========  ========  =========  ============  ============
+run                   SRAM clk   flop clk   setup     hold       hold buffers  cell area
+                      (slow)     (slow)     WNS       WNS                      um2
+====================  =========  =========  ========  =========  ============  ============
+SRAM on tree          0.86 ns    0.31 ns    0.66 ns   0.14 ns    243           19,559
+no insertion delay    on tree    0.27-0.72  0.72 ns   0.14 ns    206           18,768
+own buffer, 100 um    0.25 ns    0.67 ns    1.17 ns   0.15 ns    152           17,861
+own buffer, 200 um    0.29 ns    0.59 ns    1.06 ns   0.15 ns    161           17,960
+own buffer, 400 um    0.36 ns    0.51-0.55  0.91 ns   0.15 ns    180           18,223
+====================  =========  =========  ========  =========  ============  ============
 
 Figures are placement estimates at the end of the stage, with both corners loaded.
 

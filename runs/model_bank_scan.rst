@@ -35,13 +35,13 @@ sign-off, ``scan_enable`` is held low in func and bist by case analysis and free
 Results
 -------
 
-============================  ==============  ===========
-placed database               before scan     after scan
-============================  ==============  ===========
+=============================  ==============  ===========
+placed database                before scan     after scan
+=============================  ==============  ===========
 setup WNS (slow, ideal clock)  0.95 ns         0.80 ns
 hold WNS (ideal clock)         -0.79 ns        -0.70 ns
 standard-cell area             not recorded    14,228 um2
-============================  ==============  ===========
+=============================  ==============  ===========
 
 Hold at placement is the SRAM's input hold with an ideal clock, which the clock tree stage repairs. Sign-off
 proves the final netlist equal to the synthesized one with ``scan_enable`` at 0 and ``scan_out`` left out. It does

@@ -151,14 +151,14 @@ final database:
 ``make chip-check-clock-tree`` on sign-off's extraction of that run, every
 corner and mode, 0 failures:
 
-==========  =====================  =======================  =========================
-corner      ``clk_core`` register  bank clock pins          register insertion
+==========  =====================  ==========================  =========================
+corner      ``clk_core`` register  bank clock pins             register insertion
             skew (at most 0.5 ns)  (spread at most 0.25)
-==========  =====================  =======================  =========================
-slow        0.370 ns               2.634 to 2.737 ns, 0.103  3.057 to 3.428 ns
+==========  =====================  ==========================  =========================
+slow        0.370 ns               2.634 to 2.737 ns, 0.103    3.057 to 3.428 ns
 typical     0.302 ns               1.680 to 1.767 ns, 0.087
 fast        0.258 ns               1.137 to 1.239 ns, 0.102
-==========  =====================  =======================  =========================
+==========  =====================  ==========================  =========================
 
 Bist mode reads the same figures as func. Against release 1.0's sign-off
 (0.940, 0.639 and 0.465 ns of register skew, banks 2.341 to 3.163 ns at slow,
@@ -191,35 +191,57 @@ corners, macros, gatesim, power, ir, rtl), while the DRC's two latch-up decks
 (LU.a and LU.d, run flat) were still running after 100 minutes and 17 GB;
 on release 1.0's GDS they took 7 minutes each. DRC, LVS, mutants, levels,
 goals, faults and record had not reported, so the run gives no verdict.
-Whether the decks' time comes from this layout was not found out.
 
-The trial's databases are not a release, and no clean ``make signoff`` of
-this flow has run.
+The decks' time does not come from the layout. Sign-off checks a macro of
+the project's own as a black box when it finds an earlier run in which DRC
+and LVS passed on the same GDS file; the sensor-hold rerun's DRC notes
+"black boxes, not checked inside: model_bank (passed in ...
+model_bank_full/report.json)". The trial's run read the bank through a link
+to release 1.0's build folder and checked the ten banks flat at the top. The
+GDS that each run's DRC read (``drc/checked.gds``) was opened in KLayout's
+Python module: the sensor-hold rerun's holds 56 cells and no NWell inside
+bank 9's outline, the trial's 231 cells (the bank's and its SRAM's) and
+290,225 NWell shapes there; merged, the trial's NWell is 4,488 polygons
+against 1,168, among them 2,600 strips 1 um wide and 581 um tall from the
+SRAMs' bit-cell edges. The latch-up deck LU.a, which grows each well tie
+inside NWell by 0.1 um steps up to 20 um, was run alone on each file: on the
+trial's it held 11 GB after 21 minutes and was stopped; on release 1.0's it
+held 1.5 GB after 10 minutes and was stopped too, since the clean run of
+release 1.1 was to start on a quiet machine. A clean ``make signoff`` signs
+the bank off first, so the chip's DRC finds that run.
+
+The trial's databases are not a release. The clean ``make signoff`` of
+commit 8a65215, release 1.1 (``runs/noumea_release_1_1.rst``), rebuilt the
+chip byte for byte as this trial (final netlist; final DEF but for its date
+line), passed both sign-offs and every own step, and read the figures
+above.
 
 Before and after
 ----------------
 
 Release 1.0 is the sensor-hold rerun's sign-off and own check (commit
-c928610). The trial is t12's routed database, read as above; it is no
-release, and its cell and buffer counts come from its final database by the
-same count as release 1.0's (every standard cell but fill, decap and pads;
+c928610). The other column is t12's routed database, read as above. Release
+1.1's clean run of commit 8a65215 rebuilt that database byte for byte and
+read the same sign-off and own-check figures (``runs/noumea_release_1_1.rst``),
+so the column stands for release 1.1 too. Its cell and buffer counts come from
+the trial's final database by the same count as release 1.0's (every standard cell but fill, decap and pads;
 clock buffers are the buffers, inverters and delay cells that drive a clock
 net; hold buffers are those that hold repair named).
 
-==============================================  ====================  ====================
-figure                                          release 1.0           trial t12
-==============================================  ====================  ====================
-register skew, slow / typical / fast (ns)       0.940 / 0.639 / 0.465 0.370 / 0.302 / 0.258
-bank clock pins at slow (ns)                    2.341 to 3.163        2.634 to 2.737
-bank spread, slow (ns)                          0.822                 0.103
-register insertion at slow (ns)                 2.576 to 3.516        3.057 to 3.428
-``clk_core`` mean arrival at slow, sign-off     2.640                 3.118
-clock-pin slew at typical, sign-off (ps)        78.4                  103.6
-setup at slow, sign-off (ns)                    +0.483                +0.273
-hold, worst corner and mode, sign-off (ns)      +0.100                +0.103
-clock buffers                                   872                   879
-  of them trunk, lines, roots and bank buffers  0                     63
-  of them delay stages                          0                     97
-hold buffers                                    2,784                 2,492
-standard-cell area, same count (um2)            1,037,335             1,027,454
-==============================================  ====================  ====================
+==============================================  =======================  =======================
+figure                                          release 1.0              t12, release 1.1
+==============================================  =======================  =======================
+register skew, slow / typical / fast (ns)       0.940 / 0.639 / 0.465    0.370 / 0.302 / 0.258
+bank clock pins at slow (ns)                    2.341 to 3.163           2.634 to 2.737
+bank spread, slow (ns)                          0.822                    0.103
+register insertion at slow (ns)                 2.576 to 3.516           3.057 to 3.428
+``clk_core`` mean arrival at slow, sign-off     2.640                    3.118
+clock-pin slew at typical, sign-off (ps)        78.4                     103.6
+setup at slow, sign-off (ns)                    +0.483                   +0.273
+hold, worst corner and mode, sign-off (ns)      +0.100                   +0.103
+clock buffers                                   872                      879
+  of them trunk, lines, roots and bank buffers  0                        63
+  of them delay stages                          0                        97
+hold buffers                                    2,784                    2,492
+standard-cell area, same count (um2)            1,037,335                1,027,454
+==============================================  =======================  =======================

@@ -24,9 +24,9 @@ At 400 um with ``sg13g2_buf_8`` and ``sg13g2_buf_16`` it has 8 to 9 levels, and 
 macro tree and the register tree inserted no delay buffers (``CTS-0036 inserted 0 delay buffers``), so hold repair
 pays for the difference.
 
-=======================  ===============  ===============
+========================  ===============  ===============
 figure (one corner each)  200 um           400 um
-=======================  ===============  ===============
+========================  ===============  ===============
 tree depth (clk)          15 to 16         8 to 9
 bank clk pin, slow        2.62 ns          2.46 ns
 latest flop, slow         4.73 ns          3.88 ns
@@ -34,7 +34,7 @@ hold buffers              4,599            2,507
 setup WNS, slow           0.14 ns          0.11 ns
 hold WNS, slow            -1.50 ns         0.34 ns
 hold WNS, fast            0.24 ns          0.23 ns
-=======================  ===============  ===============
+========================  ===============  ===============
 
 The 200 um run's slow hold miss, and one of -0.57 ns in the first 400 um run, were on the chain link from a
 ``clk_host`` lockup latch into ``clk_res``, which led to the fixed group order in the scan stage.

@@ -49,4 +49,6 @@ with "Calculated area: 1.7e-05 sq mm", an area in the wrong unit for the 16.85 m
 the layout picture. The GDS step now erases them from the seal ring cell and fails unless it finds exactly these
 two. It was run on release 1.0's final DEF (sensor-hold rerun, commit c928610) and logged "2 seal ring labels
 removed"; its ``final.gds`` is 260 bytes shorter than that run's, and the layout picture was redrawn from it. The
-GDS with the labels out has not been through DRC and LVS; release 1.1's run is the first that signs it off.
+GDS with the labels out had not been through DRC and LVS then. Release 1.1's run (commit 8a65215,
+``runs/noumea_release_1_1.rst``) is the first that signs it off: its GDS step logged "2 seal ring labels removed",
+and DRC and LVS passed on that GDS in both its sign-off and its release run.

@@ -23,13 +23,13 @@ covers 19% on average and 25% at most there, about 60% of its tracks, and Metal2
 channels average under 7% on every layer, with a few tiles near the tile macros and ``u_update`` reaching 25 to 34%
 on Metal3 and Metal5. Nothing in the spine is near overflow.
 
-====================  ======  ======  ======  ======
-mean (max) coverage   Metal2  Metal3  Metal4  Metal5
-====================  ======  ======  ======  ======
-spine, 250 um         9 (15)  4 (17)  19 (25) 2 (16)
-channel A             4 (16)  7 (26)  3 (24)  7 (34)
-channel B             2 (16)  3 (22)  1 (18)  2 (24)
-====================  ======  ======  ======  ======
+====================  =======  =======  =======  =======
+mean (max) coverage   Metal2   Metal3   Metal4   Metal5
+====================  =======  =======  =======  =======
+spine, 250 um         9 (15)   4 (17)   19 (25)  2 (16)
+channel A             4 (16)   7 (26)   3 (24)   7 (34)
+channel B             2 (16)   3 (22)   1 (18)   2 (24)
+====================  =======  =======  =======  =======
 
 Repair on the global routes
 ---------------------------
@@ -63,15 +63,15 @@ rounds were applied to the routed database after taking its fill out. The first 
 markers), the second none (180, 97, 53, 0 markers), and fill went in again (349,200 ``sg13g2_fill_*`` cells, no
 decap). Signal wire is 4.49 m with 286,873 vias.
 
-=========================  ============  ============
+=========================  ============  =============
 figure                     global route  detailed
-=========================  ============  ============
+=========================  ============  =============
 overflow                   0             none
 setup WNS, slow            -0.01 ns      see sign-off
 hold WNS, slow             0.29 ns       see sign-off
 router markers             none          0
 antenna violations         0             19, 3, then 0
-=========================  ============  ============
+=========================  ============  =============
 
 Extraction at the end of ``final.tcl`` reads -1.33 ns of setup at slow (``u_bank7`` through a ``sg13g2_buf_2``
 driving 0.73 pF with a 1.87 ns slew into ``u_update``) and -0.31 ns of hold at fast (``bank_enable[8]`` into

@@ -55,14 +55,14 @@ enable's tree), 1,409 tie-high and 82 tie-low cells.
 Results
 -------
 
-===================================  ==============  ==============
-placed database                      before scan     after scan
-===================================  ==============  ==============
-setup WNS (slow, ideal clock, func)  -0.13 ns        -0.27 ns
-hold WNS (ideal clock, func)         not recorded    -0.45 ns
-setup WNS (slow, ideal clock, shift) none           2.40 ns
-cell area (incl. macros)             6,222,520 um2   6,302,992 um2
-===================================  ==============  ==============
+====================================  ==============  ==============
+placed database                       before scan     after scan
+====================================  ==============  ==============
+setup WNS (slow, ideal clock, func)   -0.13 ns        -0.27 ns
+hold WNS (ideal clock, func)          not recorded    -0.45 ns
+setup WNS (slow, ideal clock, shift)  none            2.40 ns
+cell area (incl. macros)              6,222,520 um2   6,302,992 um2
+====================================  ==============  ==============
 
 Hold at this stage is the SRAMs' input hold with ideal clocks, which the clock tree stage repairs. No shift
 simulation of the chains has been run yet, and sign-off does not trace them.

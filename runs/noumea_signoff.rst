@@ -91,14 +91,14 @@ Decks
 markers are all ``Pad.fR`` between the kit's bond pad and its I/O cells, which sign-off notes and does not count.
 The density rules fail:
 
-===========================  ===========  ===========
-rule                         measured     bar
-===========================  ===========  ===========
-AFil.g, global Activ         33.93%       at least 35%
-AFil.g2, 800 um windows      1 window     at least 25%
-M1Fil.h to M4Fil.h windows   41 windows   at least 25%
+============================  ===========  ============
+rule                          measured     bar
+============================  ===========  ============
+AFil.g, global Activ          33.93%       at least 35%
+AFil.g2, 800 um windows       1 window     at least 25%
+M1Fil.h to M4Fil.h windows    41 windows   at least 25%
 GatPoly, Metal1 to TopMetal2  15 to 45%    met
-===========================  ===========  ===========
+============================  ===========  ============
 
 The Activ window is the one over the keep-out, and the metal windows lie over rows filled with ``sg13g2_fill_*``
 cells, whose rails are the only metal there and which the kit's fill cannot enter. The extra rules add 305

@@ -66,3 +66,8 @@ noumea,clock_structure_t9,route_global,0.156,0.00,,,,,
 noumea,clock_structure_t10,route_global,0.063,0.00,,,,,
 noumea,clock_structure_t12,route_global,0.046,0.00,,,,,1e2c8dc
 noumea,clock_structure_t12,signoff_timing,0.273,0.00,0.103,,,,1e2c8dc
+noumea,release_1_1_signoff,signoff,0.273,0.00,0.103,0,0,674654,8a65215
+model_bank,release_1_1_signoff,signoff,1.064,0.00,0.226,0,0,19387,8a65215
+noumea,release_1_1_flat,flat_timing,0.005,0.00,0.090,,,,8a65215
+noumea,release_1_1_release,signoff_release,0.273,0.00,0.103,0,0,674654,8a65215
+model_bank,release_1_1_release,signoff_release,1.064,0.00,0.226,0,0,19387,8a65215

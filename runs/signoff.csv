@@ -17,16 +17,16 @@ model_bank,wire_length_um,34051.7
 noumea,bench_bist_cycles,20524
 noumea,bench_frame_end_cycles,438
 noumea,bench_pixels_per_kcycle,1000
-noumea,cell_area_um2,684535
+noumea,cell_area_um2,674654
 noumea,core_area_um2,1.13033e+07
 noumea,die_area_um2,1.68462e+07
-noumea,excepted_endpoints,7115
+noumea,excepted_endpoints,7139
 noumea,exceptions,11
-noumea,hold_slack_ns,0.100189
+noumea,hold_slack_ns,0.103276
 noumea,max_delays_ns,11.111
 noumea,period_ns,11.111
-noumea,power_mw,212.037
-noumea,setup_slack_ns,0.483311
+noumea,power_mw,209.631
+noumea,setup_slack_ns,0.273165
 noumea,synth_cells,28946
-noumea,timed_endpoints,43542
-noumea,wire_length_um,4.9283e+06
+noumea,timed_endpoints,43554
+noumea,wire_length_um,4.89705e+06
