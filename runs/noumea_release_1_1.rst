@@ -68,7 +68,8 @@ report:
   worst endpoint was ``res_data[3]``, so it left this gate.
 
 Feeding the channel C banks from the hub, which would share more trunk and
-need fewer stages, and buffering that gate's output net were not tried.
+need fewer stages, was not tried. Letting the ECO's repair buffer was tried
+after the release and made no buffer there (trial t13, below).
 
 Own checks
 ----------
@@ -125,3 +126,20 @@ Pictures
 this run's final GDS. ``runs/noumea_clock_structure.png``, drawn by
 ``make chip-clock-picture``'s scripts from this run's clock-tree database,
 came out byte for byte the picture of trial t12.
+
+After the release: trial t13 (stopped)
+--------------------------------------
+
+To see whether the ECO could mend the weak NAND3 on bank 9's read path by
+buffering, its func rounds' setup repair was run without ``-skip_buffering``
+from release 1.1's routed database (a scratch copy of ``eco.tcl``, not
+committed). In the first round the repair tried ``BufferMove`` and
+``SplitLoadMove`` too, but logged "makeBufferedNet failed" (RSZ-0075) for
+``_30629_/Y``, the NAND2B behind that gate, and for the ``res_data_out``
+registers, and ended exactly as release 1.1's round: 4 cells upsized, one
+pin swap, no buffer, worst endpoint ``res_data[3]``. The ECO times its
+repairs without estimated parasitics (EST-0027, wire-load models), which is
+the likely reason the buffered nets could not be made. The trial was stopped
+there, since the round gave the release's result. A buffer placed by script
+on that net, as the ECO already does for nets over an electrical limit, is
+the next thing to try; it has not been run.

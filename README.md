@@ -45,8 +45,9 @@ What release 1.1 leaves thin, each written up in the record:
   while the capture clock runs about 2.2 ns on through the hub, five stages and the bulk root's subtree, so that
   sign-off's 5% OCV counts on about 4 ns of clock that the two do not share. The data path holds a NAND3 (the
   library's only size) that drives 92 fF after two wire buffers, with 1.64 ns of delay; the ECO's setup repair only
-  sizes and swaps pins, so it leaves that gate. Feeding the bank lines from the hub, and buffering that net, were not
-  tried.
+  sizes and swaps pins, so it leaves that gate. Feeding the bank lines from the hub was not tried; letting the
+  ECO's repair buffer made no buffer there (trial t13 in the record), and a buffer placed by script on that net was
+  not tried.
 - The own flat timing of both levels passes with setup +0.005 ns at slow on that path (release 1.0: +0.206 ns).
 
 ### Releases
