@@ -9,13 +9,13 @@ byte link. The chip has a 72-pad ring, scan and memory BIST.
 ![Noumea-TBE routed: ten model banks in three rows with 60 um corridors between the bank columns, the tile macros in the south-east slot, the keep-out in the north-east corner, seal ring and pads](runs/noumea_layout.png)
 
 The picture is the routed chip of release 1.1 (`make signoff` from a clean checkout of commit 8a65215, record
-`runs/noumea_release_1_1.rst`), drawn by `make chip-picture` from that run's final GDS, which carries no seal ring
+`runs/noumea_release_1_1.rst`), drawn by the command of `make chip-picture` from that run's final GDS, which carries no seal ring
 labels (`runs/noumea_gds.rst`, Seal ring labels).
 
 ![Clock structure of release 1.1: the trunk from the clk pad up the spine to a hub in channel A, lines to the roots of channels A, B and C and to the BIST gate, a feed line and buffer at each bank's clock pin, the subtrees in grey](runs/noumea_clock_structure.png)
 
-The clock structure picture is drawn by `make chip-clock-picture` from the clock-tree stage's database of release
-1.1's run, before the ECO stage sets the banks' delay stages again (plan, Clock tree; `runs/noumea_clock_structure.rst`).
+The clock structure picture is drawn by the commands of `make chip-clock-picture` from the clock-tree stage's
+database of release 1.1's run (byte for byte trial t12's picture), before the ECO stage sets the banks' delay stages again (plan, Clock tree; `runs/noumea_clock_structure.rst`).
 
 ## Status
 
@@ -66,8 +66,8 @@ The clock-tree stage lays the chip's clock structure from the floorplan (`flow/n
 region of sinks, the BIST gate beside the spine, a buffer at each bank's clock pin with a line of its own, and delay
 stages that balance the roots and aim the banks, measured on global routes. The ECO stage sets the banks' stages
 again on the extracted wires. Its trials, trial t12's routed database and the before-and-after table against release
-1.0 are in `runs/noumea_clock_structure.rst`. Release 1.1's chip came out byte for byte trial t12's (final netlist, and final DEF but for its
-date line), and its bank release 1.0's.
+1.0 are in `runs/noumea_clock_structure.rst`. Release 1.1's chip came out byte for byte trial t12's (final
+netlist, and final DEF but for its date line), and its bank release 1.0's.
 
 The host receiver stands in channel A. The plan put it in channel B beside the host pads; it now puts it in channel
 A, with the reason from the host link's port budgets (19.054 ns of setup at slow on release 1.0, 19.723 ns on
