@@ -105,8 +105,8 @@ After the run, alone on the machine, on the same clone and databases:
    SIGNOFF PASS model_bank: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
    SIGNOFF PASS noumea: 31 passed; not applicable: frozen, rebuilt, faults
 
-Each took 50 minutes (15:44 to 16:34 UTC), the chip's DRC 3,016 s of
-it. ``record`` passes at both levels, since the recorded figures are this
+Each took 50 minutes (15:44 to 16:34 UTC); the chip's DRC reported
+3,016 s into its run. ``record`` passes at both levels, since the recorded figures are this
 run's. The chip's DRC notes that the kit's extra rules were not run, this
 being a release of over 10,000 cells, and the bank's that density was not
 checked; both note the model bank (at the chip) and the kit's macros and pad
