@@ -16,6 +16,14 @@ come from the revision of the plan's Clock tree and Host receiver sections for
 release 1.1, read against the requirements and the revised plan alone. Figures
 marked as estimates in them are the review's own arithmetic.
 
+Rows D1 to D15 come from the review of release 1.2's drift recovery rule,
+read against the requirements and the changed Drift tracker section of
+Noumea-TBE interface and behaviour alone, with the reviewer's own frame-level
+model of that text. Rows D16 to D21 come from an earlier pass that read the
+release 1.1 text of the same section against the same cases, before the
+rule was written. Runs of the reference model's recovery check are named
+check_recovery, and release 1.2's bench run is drift_recovery.
+
 Tests are runs of the top-level testbench, named by their run (workload, bist,
 resets, host_errors, sensor_limits, burst, engine_cases). Runs of the flow and
 of ``signoff`` are named by what they report.
@@ -682,3 +690,184 @@ of ``signoff`` are named by what they report.
        and the budgets leave about 19 ns.
      - Sign-off's port-register skew on the release run.
      - answered
+   * - D1
+     - Drift under a held intruder: +800 counts over 80% of the frame for
+       20 frames while the sensor drifts 10 or 20 counts a frame. The
+       remainder's model follows the drift, the intruder's pixels keep their
+       means, and when the intruder leaves 80% of the frame stays foreground
+       and every frame is held, still at frame 120.
+     - serious
+     - Not fixed. The offset cannot mend a model that is wrong pixel by
+       pixel; that needs foreground pixels to relearn, a change of the model
+       update's scoring that release 1.2 does not make. The specification now
+       names the case, with status bit 4 set in every frame, and the engine
+       reset as the way out.
+     - The Drift tracker section of Noumea-TBE interface and behaviour.
+     - open
+   * - D2
+     - An intruder in the first valid frame, with the variance codes at
+       ``VAR_INIT`` 8 (a band of about 780 counts): the background rule
+       takes it for drift and the offset climbs to +429, then locks as in
+       D1 once it leaves.
+     - serious
+     - Not fixed in the rule, which is release 1.1's background rule here.
+       Holding the offset for the settling frames would change every
+       existing run's offsets. The text no longer claims a bound in those
+       frames, names the case, and points to ``VAR_INIT`` near ``VAR_MIN``.
+     - The Drift tracker section of Noumea-TBE interface and behaviour.
+     - open
+   * - D3
+     - A 13,120-pixel glint box in the unhidden remainder makes an 80%
+       intruder 95.3% of the counted pixels, so the recovery rule follows it
+       to +789.
+     - moderate
+     - The 15/16 test counts against the scene, in which glint blobs are
+       pixels outside the window.
+     - Model check_recovery (rules computed apart from the model on every
+       scored frame).
+     - fixed
+   * - D4
+     - Sky on 12.5% of the frame with cloud residuals of plus or minus 400
+       counts keeps the window short of 15/16, and a -200 step is never
+       recovered.
+     - moderate
+     - Sky is left out of the total, window and scene counts.
+     - Model check_recovery; the bench run drift_recovery has no sky, so no
+       run has yet shown this on the RTL.
+     - fixed
+   * - D5
+     - "C' = ..." stood under "Under the first two rules", so a held frame
+       could be read to leave C at 0, and case a would never recover.
+     - moderate
+     - C' is computed after every complete frame, and for a held frame
+       equals M.
+     - Model check_recovery, step -200.
+     - fixed
+   * - D6
+     - With W of 1 to 3 the window holds too few pixels of a noisy scene, and
+       a -200 step is never recovered, though F was stated for every W.
+     - moderate
+     - F is stated for W of at least K SIGMA[``VAR_MIN``] (6 at reset).
+     - The Drift tracker section.
+     - fixed
+   * - D7
+     - With ``STEP_LIMIT`` above 16 W and the residuals at their -2048 clamp,
+       C' moves out of reach of the clamped residuals and frames alternate
+       between moving and held: a -3,500 step reached 99% at frame 22
+       against F = 16.
+     - moderate
+     - The recovery rule's step is clamped to min(``STEP_LIMIT``, 16 W), and
+       F uses that limit.
+     - Model check_recovery, step -3500 with ``STEP_LIMIT`` 255 (frame 38,
+       F = 39).
+     - fixed
+   * - D8
+     - The model mean's 16-count steps leave the cold side of the band about
+       8 counts narrower, and a -240 step reached only 98.71% at F = 5.
+     - minor
+     - F adds 8 counts to the step, and the noise bound is 8 K
+       SIGMA[``VAR_MIN``] - 8 counts.
+     - Model check_recovery, steps -200, +300, -3000.
+     - fixed
+   * - D9
+     - The intruder bound of 32 W counts ignored the noise: a +210 intruder
+       with two-point noise moved the offset.
+     - minor
+     - The bound is stated on pixels: every intruder pixel more than 32 W
+       counts from every pixel of the rest.
+     - The Drift tracker section.
+     - fixed
+   * - D10
+     - The residual about m = pc >> 4 reads half a level high, so a static
+       scene settles at an offset of about +7.
+     - minor
+     - Not changed: it is row R30, and the background rule's residual is
+       release 1.1's.
+     - Row R30.
+     - open
+   * - D11
+     - ``DRIFT_OFFSET`` was said to clear on ``rst_n`` only, while the engine
+       reset and BIST set the offset to 0. An engine reset that meets
+       frame-end work has no row in "Requests that meet".
+     - minor
+     - The register text now says that ``DRIFT_OFFSET`` shows the offset
+       itself. The missing row is not added.
+     - The Registers section.
+     - open
+   * - D12
+     - At the offset's clamp and with ``STEP_LIMIT`` 0, a rule applies but the
+       offset cannot move, and status bit 4 stays clear.
+     - minor
+     - The text states that bit 4 marks a frame in which neither rule
+       applied, including those cases.
+     - Model check_recovery, offset at its clamp and ``STEP_LIMIT`` 0.
+     - fixed
+   * - D13
+     - "Frame 1 is held" is false for a small step, the 99% figure cannot be
+       met where sky or glint labels replace scores, and F should count
+       complete frames.
+     - minor
+     - The recovery paragraph names a scene with no sky and no glint and
+       counts complete frames, and no longer says that frame 1 is held.
+     - The Drift tracker section.
+     - fixed
+   * - D14
+     - No largest drift rate is stated: a ramp of 100 counts a frame leaves
+       39% of the frame foreground while it lasts.
+     - minor
+     - The text states that the background rule follows up to L counts a
+       frame, and that a faster drift falls to the recovery rule.
+     - The Drift tracker section.
+     - fixed
+   * - D15
+     - A host cannot tell release 1.2 from 1.1, since ``ID`` is unchanged.
+     - minor
+     - ``DRIFT_CFG`` resets to 0x6400_5000 in release 1.2 and reads bits
+       31:28 as 0 in 1.0 and 1.1, which the text now states.
+     - The Drift tracker section.
+     - fixed
+   * - D16
+     - Release 1.1 text: with ``MIN_BACKGROUND`` 0 an initializing frame
+       ends with a count of 0, and delta would be 0 / 0.
+     - moderate
+     - The background rule needs a count that is not 0, as the RTL always
+       did.
+     - Model check_recovery.
+     - fixed
+   * - D17
+     - Release 1.1 text: it did not say when the sums and count clear, and a
+       frame abandoned half way could be read to add to the next.
+     - minor
+     - Every sum and count starts from 0 at each start of frame.
+     - The Drift tracker section.
+     - fixed
+   * - D18
+     - Release 1.1 text: at the offset's clamp the last change is recorded
+       as delta, not the move made, so the model update's rate limit rises.
+     - minor
+     - Not changed, to keep release 1.1's rate limit; C' uses the move
+       made.
+     - Model check_recovery, offset at its clamp.
+     - open
+   * - D19
+     - Release 1.1 text: sky pixels feed the background rule, so warming sky
+       moves the offset and makes the ground read cold.
+     - moderate
+     - Not changed for the background rule, whose sums are release 1.1's.
+       The recovery rule leaves sky out (D4).
+     - The Drift tracker section.
+     - open
+   * - D20
+     - Release 1.1 text: the moment at which ``DRIFT_OFFSET`` and
+       ``BACKGROUND_COUNT`` change during frame-end work is not stated.
+     - minor
+     - Not changed.
+     - None.
+     - open
+   * - D21
+     - Release 1.1 text: "a read returns the value last written" against
+       "unused bits read 0" for a write of 0xFFFF_FFFF.
+     - minor
+     - Not changed: unused bits are not stored, and read 0.
+     - None.
+     - open

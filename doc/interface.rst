@@ -276,8 +276,8 @@ written. ``CONTROL.HOLD`` acts at once.
    * - 0x04
      - ``DRIFT_CFG``
      - RW
-     - 0x0400_5000
-     - [16:0] ``MIN_BACKGROUND``, [27:20] ``STEP_LIMIT``
+     - 0x6400_5000
+     - [16:0] ``MIN_BACKGROUND``, [27:20] ``STEP_LIMIT``, [31:28] ``RECOVER_WINDOW`` (release 1.2; 0 turns the recovery rule off)
    * - 0x05
      - ``REGION_CFG``
      - RW
@@ -345,7 +345,8 @@ written. ``CONTROL.HOLD`` acts at once.
      - background pixels counted by the drift tracker in the last complete frame
 
 Counters are 32 bits and wrap, ``GLINT_STATUS`` aside. They and every
-register are cleared by ``rst_n`` only.
+register are cleared by ``rst_n`` only, except ``DRIFT_OFFSET``, which shows
+the offset itself and so also reads 0 after an engine reset or a BIST run.
 
 Result link
 -----------
@@ -461,8 +462,9 @@ Model state
 ~~~~~~~~~~~
 
 The model is *initializing* after ``rst_n``, after an engine reset and after
-every BIST run. The drift offset and its last change are then 0 and the tile
-thresholds are not valid. In an initializing frame every word written gets
+every BIST run. The drift offset, its last change and the window centre are
+then 0 and the tile thresholds are not valid. In an initializing frame every
+word written gets
 m = q and v = ``VAR_INIT`` in each lane, every label is code 6, and no
 statistics, residuals or glint blobs are gathered. The model becomes valid
 when a complete frame ends while it is initializing, which means that all
@@ -492,19 +494,122 @@ For each pixel, with K = ``K_SIGMA`` and sigma = SIGMA[v]:
 Drift tracker
 ~~~~~~~~~~~~~
 
-In a frame with a valid model, each pixel with score 0 or 1 that is not in a
-last-frame glint blob adds r = clamp(pc - 16 m, -2048, 2047) to a signed
-32-bit sum and 1 to a count. When a complete frame ends and the count is at
-least ``MIN_BACKGROUND``:
+In a frame with a valid model, the residual of a pixel is
+r = clamp(pc - 16 m, -2048, 2047) in counts. Three signed 32-bit sums of r
+and four counts are gathered over the frame:
 
-- delta = sum / count, truncated toward zero,
-- delta = clamp(delta, -``STEP_LIMIT``, ``STEP_LIMIT``),
-- offset = clamp(offset + delta, -32768, 32767), and the last offset change
+.. list-table::
+   :header-rows: 1
+
+   * - sum and count
+     - pixels
+   * - background
+     - score 0 or 1, not in a last-frame glint blob
+   * - total
+     - not sky (y < ``HORIZON[x div 16]``) and not in a last-frame glint blob
+   * - window
+     - the total's pixels with abs(r - C) <= 16 W, where W =
+       ``RECOVER_WINDOW`` and C is the window centre
+   * - scene (count only)
+     - not sky, glint blobs included
+
+Every sum and count starts from 0 at each start of frame. When a complete
+frame ends, the offset moves by the first rule that applies:
+
+1. Background rule: the background count is at least ``MIN_BACKGROUND`` and
+   not 0. The mean is the background sum divided by the background count,
+   and the step limit is L = ``STEP_LIMIT``.
+2. Recovery rule: W is not 0, and the window count is not 0, is at least
+   ``MIN_BACKGROUND``, and is at least N - floor(N / 16), where N is the
+   scene count. The mean is the window sum divided by the window count, and
+   the step limit is L = min(``STEP_LIMIT``, 16 W).
+3. Otherwise the offset is held: the last offset change becomes 0 and the
+   end-of-frame status bit 4 is set. Bit 4 is clear when either rule
+   applied, even where the offset could not move (L of 0, or the offset at
+   its clamp).
+
+Under the first two rules, with the mean truncated toward zero:
+
+- delta = clamp(mean, -L, L),
+- offset' = clamp(offset + delta, -32768, 32767), and the last offset change
   is delta.
 
-With a smaller count the offset is held, the last change becomes 0 and the
-end-of-frame status bit 4 is set. A frame that is not complete changes
-neither. ``BACKGROUND_COUNT`` takes the count of each complete frame.
+After every complete frame, whichever rule applied, the window centre for
+the next frame becomes C' = M - (offset' - offset), where M is the total sum
+divided by the total count, truncated toward zero, or 0 when the total
+count is 0. The offset is unchanged by a held frame, so there C' = M. C is
+signed and lies within -2303 to 2302. A frame that is not complete changes
+neither the offset, its last change nor C. The engine reset, ``rst_n`` and
+every BIST run set the offset, its last change and C to 0, and
+``DRIFT_OFFSET`` reads the offset as it stands. ``BACKGROUND_COUNT`` takes
+the background count of each complete frame, and W is copied at each start
+of frame with the other fields.
+
+The background rule follows the scene as long as a quarter of the frame
+(with the reset ``MIN_BACKGROUND`` of 20,480) still scores as background.
+The recovery rule covers a change that moves every pixel out of its
+background band at once, such as a sensor step. Such a change leaves the
+residuals bunched around their own mean, which the next frame takes as C,
+so the next frame's residuals fall in the window and the offset follows
+them. A large intruder in front of an unchanged remainder splits the
+residuals into two groups, their mean lies between the groups, and the
+window around it holds too few pixels. Sky is left out of the recovery
+rule, because moving cloud spreads its residuals, and glint blobs count
+against it as pixels outside the window.
+
+Recovery from a uniform step. Take a settled scene (the residuals' mean
+near 0, variance codes at ``VAR_MIN``, pixel noise within plus or minus
+8 K SIGMA[``VAR_MIN``] - 8 counts, with K = ``K_SIGMA``, no sky and no
+glint), W of at least K SIGMA[``VAR_MIN``], and a step of S counts on every
+pixel in every complete frame from frame 1 on. Each frame then moves the
+offset by L toward the step, or by the rest of it, until the residuals are
+back within the background band, and at least 99% of the pixels are
+labelled 0 or 1 again by frame
+
+    F = 2 + ceil(max(0, abs(S) + 8 - 8 K SIGMA[``VAR_MIN``]) / L),
+
+with L = min(``STEP_LIMIT``, 16 W). The 8 counts allow for the model mean's
+16-count steps. With the reset configuration (K 3, ``VAR_MIN`` 2,
+``STEP_LIMIT`` 64, W 6) a step of -200 counts gives
+F = 2 + ceil(160 / 64) = 5, and the noise bound is 40 counts. A step that
+starts in mid-frame adds one frame. With ``STEP_LIMIT`` 0 the offset never
+moves, so the step is never recovered. The offset follows a slow drift by
+the background rule at up to L counts a frame; a faster drift that takes
+most pixels out of their band is caught by the recovery rule.
+
+Large intruders. The recovery rule needs 15/16 of the scene in a window
+32 W + 1 counts wide. An intruder that covers a fraction f of the scene,
+with f below 15/16, and whose pixels all lie more than 32 W counts from
+every pixel of the rest therefore never moves the offset through that rule.
+With f above 1 - ``MIN_BACKGROUND`` / N and variance codes settled at
+``VAR_MIN``, its pixels score as foreground and the background rule holds
+the offset too. With the reset configuration that covers an intruder over
+more than 75% and less than 93.75% of the frame whose pixels lie more than
+192 counts from the rest, such as +800 counts with the noise bound above.
+The offset then stays where it was for as long as the intruder stays, and
+when it leaves, the scene scores as background in the next frame, provided
+that the sensor did not drift meanwhile. A change that covers more than
+15/16 of the scene uniformly cannot be told from drift and is followed as
+drift.
+
+Two cases are not recovered by either rule, and need an engine reset,
+which initializes the model again in one frame:
+
+- Drift under a held intruder. The unhidden remainder's model follows the
+  drift while the intruder's pixels keep their old means, so when the
+  intruder leaves, its pixels are out of their band and the residuals are
+  split again. Status bit 4 then stays set in every frame.
+- An intruder in the first frames after the model initializes, while the
+  variance codes still stand near ``VAR_INIT``. The wide background band
+  lets the background rule take the intruder for drift, as in releases
+  1.0 and 1.1. Setting ``VAR_INIT`` near ``VAR_MIN`` shortens those frames.
+
+Releases 1.0 and 1.1 have the background rule alone. They ignore bits 31:28
+of ``DRIFT_CFG`` and read them as 0, so the reset value of ``DRIFT_CFG``
+(0x0400_5000 there, 0x6400_5000 here) tells the releases apart. They hold
+the offset whenever the background count is below ``MIN_BACKGROUND``, so a
+uniform step larger than the background band is never recovered without an
+engine reset. A host that wants that hold in every case sets W to 0.
 
 Clutter classifier
 ~~~~~~~~~~~~~~~~~~
@@ -573,7 +678,7 @@ Resets
      - a frame whose ``pix_fval`` rises 48 ``clk`` cycles plus 4 ``pix_clk`` cycles or more after the ``host_clk`` edge that samples the command's last nibble
    * - engine
      - command bit 1
-     - engine pipeline, drift offset, glint trackers and blobs, frame state; model and thresholds become initializing
+     - engine pipeline, drift offset and window centre, glint trackers and blobs, frame state; model and thresholds become initializing
      - 16 ``clk`` cycles, made by the chip
      - the first start of frame taken from the FIFO after the reset; a frame whose ``pix_fval`` rises 48 ``clk`` cycles or more after the command's last nibble is taken
    * - result link

@@ -961,3 +961,111 @@ finds over 90% of lines and branches covered at both levels.
 
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and names it in its commit.
+
+Release 1.2: drift recovery
+---------------------------
+
+Release 1.1 holds the drift offset whenever fewer than ``MIN_BACKGROUND``
+pixels score as background (review row R29). A uniform sensor step larger
+than the background band therefore takes every pixel out of its band at
+once, the offset is held, and the labels stay 2 or 3 until an engine reset.
+Release 1.2 adds a recovery rule (Noumea-TBE interface and behaviour, Drift
+tracker) and is built as an ECO on release 1.1's routed database.
+
+Choice of the rule
+~~~~~~~~~~~~~~~~~~
+
+A step and a large intruder look alike to the background count, since both
+leave few pixels in their band. They differ in the spread of the residuals.
+After a step every residual sits near the step's size, while an intruder in
+front of an unchanged remainder splits them into two groups. A plain mean
+over all pixels cannot tell the two apart: +800 counts over 80% of the frame
+moves it by 640 counts, as a uniform step of 640 counts would. The rule
+therefore counts only the pixels whose residual lies within 16 W counts of
+a centre C, where C is the previous frame's mean residual less the offset
+change made since, and moves the offset by their mean when they make up
+15/16 of the scene. Two groups put their mean between them, so the window
+around it stays nearly empty, and a step puts C on the residuals, so the
+window holds the whole scene. Sky is left out, since moving cloud spreads
+its residuals, and glint blobs count as pixels outside the window, so that
+a glint in the remainder cannot make an intruder look uniform.
+
+The window half-width ``RECOVER_WINDOW`` (W) takes bits 31:28 of
+``DRIFT_CFG``, which releases 1.0 and 1.1 ignore and read as 0. Its reset
+value of 6 levels is K SIGMA[``VAR_MIN``] with the reset ``MODEL_CFG``, the
+smallest window for which the specification's recovery bound holds, and W
+of 0 restores release 1.1's hold. The recovery step is capped at 16 W, so
+that a centre taken from residuals at their clamp stays within reach.
+
+Hardware
+~~~~~~~~
+
+``u_update`` registers each lane's clamped residual, a counted flag (not sky,
+not glint) and a scene flag (not sky) at U6, beside the background sum
+that it already sends. ``u_drift`` tests the four lanes against the window,
+adds them into the total, window and scene sums one cycle later, and at the
+end of a complete frame runs its divider twice: once for the offset's rule,
+once for the next centre. The background path, its registers and the
+divider are release 1.1's. ``u_host`` stores bits 31:28 of ``DRIFT_CFG``.
+Drift work at frame end takes 69 cycles against 35 in release 1.1, within
+the 438 cycles that the tile pass takes beside it, so frame-end work stays
+at 438 of the 2,000 cycles. One pixel per clock is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops added
+     - what they hold
+   * - ``u_drift``
+     - 171
+     - window centre, W, total, window and scene sums and counts, the staged
+       word sums, the second division's flag
+   * - ``u_update``
+     - 56
+     - four lane residuals, counted and scene flags
+   * - ``u_host``
+     - 12
+     - ``DRIFT_CFG`` bits 31:28, and the host packet bits that carry them
+
+The ECO
+~~~~~~~
+
+The frozen RTL, bench, model, constraints and flow scripts stay as release
+1.1 has them, so that make still builds release 1.1's database. The change
+is three patches in eco/ (RTL, model, bench), which make applies to a copy
+in build/eco. The copy is synthesized exactly as release 1.1 was, and the
+ECO stage then changes release 1.1's routed database:
+
+1. Yosys compares the frozen and the patched RTL register by register
+   (equiv_make and equiv_simple on both, flattened without mapping). The
+   registers that it cannot prove equal are the changed ones.
+2. The data pin of each changed register, and every pin of each new flop,
+   takes its logic from the patched netlist. A gate whose whole structure
+   already exists in the frozen netlist, and is still in the database, is
+   reused; every other gate is copied. Registers keep their names, matched
+   by the net that they drive where synthesis renamed the flop.
+3. The old logic that now drives nothing is removed.
+4. New cells start at the mean place of what they connect to, and are
+   legalized into free sites with every start cell locked.
+5. New flops are scan flops. Each takes the nearest leaf of its siblings'
+   clock tree that has room under the fanout limit of 8, or a new leaf
+   buffer, a copy of a sibling leaf's buffer, on a parent net of that tree
+   with room. They are stitched into a chain in one run for each clock
+   tree, between two flops of that tree, so no lockup latch is needed, in a
+   chain that stays within 1,700 flops.
+6. The nets whose pins changed are routed again on Metal2 to Metal5, with
+   the antenna repair of the routing stage.
+
+A func repair round (release 1.1's func round without its clock moves, which
+would rename its stages), release 1.1's shift round, its final stage, fill
+and the GDS with seal ring follow. The ECO has its own sign-off
+configuration, signoff/noumea_eco.toml, with the chip's limits, the patched
+copy as its design, the patched synthesis as files.synth, a [frozen] table
+that starts at release 1.1's final database, and goals on the cells added,
+the cells moved and the nets routed again.
+
+The estimate before the first run, from the comparison of step 1 and 2:
+83 changed register pins, all in ``u_drift``; 239 new flops; 5,417 gates to
+copy (of which about 1,300 are synthesis buffers) and 92 frozen gates
+reused; about 820 cells of the replaced logic removed.
