@@ -338,15 +338,18 @@ of ``signoff`` are named by what they report.
        pixels of 81,920 some 130 frames later, with every pixel labelled 2 or
        3 until an engine reset.
      - serious
-     - Not fixed. The offset is held below ``MIN_BACKGROUND`` as the plan
-       requires, so that a large intruder is never taken for drift. Status
-       bit 4 of each end-of-frame packet shows the held offset, and the host
-       recovers by an engine reset, which initializes the model again. A
-       proposed change, not yet reviewed: take delta from the mean residual
-       of all pixels of such a frame, clamped to ``STEP_LIMIT``.
-     - Bench run engine_cases (engine reset with a non-zero offset
-       re-initializes the model).
-     - open
+     - Fixed in release 1.2 by the recovery rule (Noumea-TBE interface and
+       behaviour, Drift tracker; plan, Release 1.2): the offset follows the
+       mean residual of the pixels within a window around the last frame's
+       mean residual when they make up 15/16 of the scene, which a uniform
+       step satisfies and a large intruder does not. A plain mean over all
+       pixels, proposed here first, was not taken, because it follows an
+       intruder over 80% of the frame. Releases 1.0 and 1.1 keep the hold;
+       rows D1 to D21 are the review of the rule.
+     - Model check_recovery (a -200 step recovers by frame 5, F = 5); bench
+       run drift_recovery on release 1.2's patched copy (frame 5 and frame
+       8 100% labelled 0 or 1, the intruder's frames held).
+     - fixed in 1.2
    * - R30
      - With ``ALPHA`` = 0 the model takes a whole step in the frame in which
        the tracker measures it. The truncation of q leaves an average residual

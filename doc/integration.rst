@@ -351,6 +351,41 @@ tool logs go to ``build/handoff_logs``.
 ``make handoff-test`` shows the view checks failing on copies with a port's
 input delay, a LEF pin or a Liberty pin removed.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's die with the drift tracker's recovery rule,
+made as an ECO on release 1.1's routed database. Its pins, pads, outline and
+placement of every release 1.1 cell are unchanged, and its views are
+written by ``make eco-handoff`` into ``build/handoff_eco``. No release 1.2
+database has passed sign-off yet (run record Release 1.2: the drift
+recovery ECO), so there are no release 1.2 views to take.
+
+The register map gains one field, and nothing else moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.0 and 1.1
+     - release 1.2
+   * - ``DRIFT_CFG`` (0x04), bits 31:28
+     - not stored, read 0
+     - ``RECOVER_WINDOW``, the recovery window's half width in 16-count
+       levels; 0 turns the recovery rule off
+   * - ``DRIFT_CFG`` reset value
+     - 0x0400_5000
+     - 0x6400_5000
+
+A host written for release 1.1 works on release 1.2 unchanged, with the
+recovery rule on from reset. A host that writes ``DRIFT_CFG`` with bits
+31:28 at 0 turns it off and gets release 1.1's behaviour, and a host that
+needs to know the release reads ``DRIFT_CFG`` after reset. When status bit 4
+of the end-of-frame packet stays set frame after frame, the scene is split
+in a way that neither rule mends (an intruder under which the sensor
+drifted, or one that arrived while the model was still settling), and an
+engine reset clears it in one frame.
+
 Open items
 ----------
 

@@ -1065,7 +1065,14 @@ copy as its design, the patched synthesis as files.synth, a [frozen] table
 that starts at release 1.1's final database, and goals on the cells added,
 the cells moved and the nets routed again.
 
-The estimate before the first run, from the comparison of step 1 and 2:
-83 changed register pins, all in ``u_drift``; 239 new flops; 5,417 gates to
-copy (of which about 1,300 are synthesis buffers) and 92 frozen gates
-reused; about 820 cells of the replaced logic removed.
+Synthesis can also fold a frozen register into a constant (``DRIFT_CFG``
+bits 31:28 in release 1.1) or recode a changed unit's state machine, which
+the RTL comparison does not see. A flop whose structure differs is
+therefore also taken as changed when it reads a new flop or lies in a unit
+whose existing registers changed. Synthesis buffers are not copied: their
+loads take the buffered net, and the repair rounds buffer it again where a
+limit needs it.
+
+The estimate before the next run, from steps 1 and 2: 230 changed register
+pins (226 in ``u_drift``, 4 in ``u_host``), 239 new flops, 4,756 gates to
+copy (1,601 synthesis buffers left out) and 232 frozen gates reused.

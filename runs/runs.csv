@@ -72,3 +72,4 @@ noumea,release_1_1_flat,flat_timing,0.005,0.00,0.090,,,,8a65215
 noumea,release_1_1_release,signoff_release,0.273,0.00,0.103,0,0,674654,8a65215
 model_bank,release_1_1_release,signoff_release,1.064,0.00,0.226,0,0,19387,8a65215
 noumea,release_1_1_t13_eco_buffering_stopped,eco_1,0.170,0.00,0.121,,,,5d0ba51 scratch
+noumea_eco,release_1_2_trial_a_unrouted_patch_nets,signoff_partial,0.238,0.00,0.101,,,,7186a49 working tree

@@ -16,6 +16,7 @@ import re
 import sys
 
 GATE_NAME = re.compile(r'^_\d+_$')
+BUFFERS = ('sg13g2_buf_', 'sg13g2_dlygate')
 CONSTANT = re.compile(r"^1'[bh]([01])$")
 
 
@@ -380,6 +381,18 @@ def main():
                     return True
         return False
 
+    def reads_new(netlist, net):
+        for leaf in cone_leaves(netlist, net):
+            if leaf.startswith('pin:') and leaf[4:].rsplit('/', 1)[0] in new_instances:
+                return True
+        return False
+
+    changed_units = set()
+    for name in patched.cells:
+        if not patched.is_gate(name) and is_flop(patched, name) and name not in new_instances and \
+                any(n in changed_signals for _, n in patched.outputs_of(name)):
+            changed_units.add('.'.join(name.split('.')[:2]))
+
     changed = []
     differing = []
     for sink, net in sorted(patched_sinks.items()):
@@ -394,7 +407,15 @@ def main():
         if instance != 'port' and is_flop(patched, instance):
             outputs = [n for _, n in patched.outputs_of(instance)]
             if not any(n in changed_signals for n in outputs):
-                continue
+                # Synthesis can fold a register of the frozen RTL into a
+                # constant (DRIFT_CFG bits 31:28) or recode a state machine of
+                # a changed unit, which the RTL comparison cannot see. A flop
+                # whose structure differs and which reads a new flop, or which
+                # sits in a unit whose existing registers changed, is taken as
+                # changed.
+                unit = '.'.join(instance.split('.')[:2])
+                if same or pin != 'D' or not (reads_new(patched, net) or unit in changed_units):
+                    continue
             if pin == 'D':
                 changed.append(sink)
             elif pin != 'CLK' and cone_leaves(patched, net) != cone_leaves(frozen, frozen_sinks[sink]):
@@ -430,6 +451,9 @@ def main():
             raise SystemExit('cone_diff: patched net %s has no driver' % net)
         elif signature in reusable:
             result = ('pin',) + reusable[signature]
+        elif patched.cells[patched.driver[net][0]][0].startswith(BUFFERS):
+            result = reference(patched.gate_inputs(patched.driver[net][0])[0][1])
+            skipped.add(patched.driver[net][0])
         else:
             result = ('new', net)
             name, pin = patched.driver[net]
@@ -437,6 +461,9 @@ def main():
         references[net] = result
         return result
 
+    # Synthesis buffers are not copied: their loads take the buffered net,
+    # and the repair rounds buffer it again where a limit needs it.
+    skipped = set()
     pending = [patched_sinks[sink] for sink in changed]
     seen = set()
     while pending:
@@ -445,8 +472,9 @@ def main():
             continue
         seen.add(net)
         result = reference(net)
-        if result[0] == 'new' and net in patched.driver and patched.driver[net][0] in copied:
-            pending.extend(n for _, n in patched.gate_inputs(patched.driver[net][0]))
+        source = result[1] if result[0] == 'new' else None
+        if source in patched.driver and patched.driver[source][0] in copied:
+            pending.extend(n for _, n in patched.gate_inputs(patched.driver[source][0]))
 
     # Write the patch
     flops = [n for n in new_instances if re.match(r'sg13g2_(s?dfrbp|dfrbp)', patched.cells[n][0])]
@@ -468,7 +496,7 @@ def main():
     def tcl_reference(net):
         kind = references[net]
         if kind[0] == 'new':
-            return '{net %s}' % new_net(net)
+            return '{net %s}' % new_net(kind[1])
         if kind[0] == 'pin':
             return '{pin %s %s}' % (tcl_word(kind[1]), kind[2])
         if kind[0] == 'const':
@@ -529,6 +557,7 @@ def main():
         stream.write('\n'.join(lines) + '\n')
 
     existing_sinks = [s for s in changed if s[0] not in new_instances]
+    print('cone_diff: %d synthesis buffers left out of the copy' % len(skipped))
     print('cone_diff: %d changed sinks on existing instances, %d new flops, %d gates to copy, %d gate outputs reused'
           % (len(existing_sinks), len(flops), len(copied),
              sum(1 for r in references.values() if r[0] == 'pin' and GATE_NAME.match(r[1]))))

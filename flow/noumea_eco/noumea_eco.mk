@@ -35,7 +35,7 @@ ECO_SOURCE_INPUTS = $(ECO_PATCHES) design.json flow/noumea_eco/source.py $(wildc
 ECO_SYNTH_INPUTS = flow/noumea/config.mk flow/noumea_eco/config.mk constraints/noumea.sdc $(wildcard $(ECO_SOURCE)/rtl/*.sv) \
   $(NOUMEA_BANK)/model_bank.lef $(NOUMEA_BANK)/model_bank_slow_1p08V_125C.lib
 ECO_PATCH_INPUTS = flow/noumea_eco/changed_registers.py flow/noumea_eco/cone_diff.py flow/noumea_eco/instances.tcl \
-  flow/noumea_eco/patch.tcl $(NOUMEA_BUILD)/synth.v $(ECO_BUILD)/synth.v $(ECO_START)
+  flow/noumea_eco/patch.tcl flow/noumea_eco/patch_route.tcl $(NOUMEA_BUILD)/synth.v $(ECO_BUILD)/synth.v $(ECO_START)
 ECO_CHIP_RTL = $(filter-out %/noumea_pkg.sv %/model_bank.sv %/sram_2048x64.sv,$(sort $(wildcard $(1)/*.sv)))
 ECO_FINAL_INPUTS = flow/noumea_eco/repair.tcl flow/noumea/eco.tcl \
   flow/noumea/extract.tcl flow/noumea/parasitics.tcl flow/noumea/final.tcl constraints/noumea.sdc $(ECO_BUILD)/eco_1.odb
@@ -78,6 +78,7 @@ $(ECO_BUILD)/eco_1.odb: $(ECO_BUILD)/patch.sum
 	  2>&1 | tee $(ECO_BUILD)/cone_diff.log
 	set -o pipefail; $(ECO_ENV) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_BUILD)/patch_cones.tcl \
 	  $(ECO_OPENROAD) flow/noumea_eco/patch.tcl 2>&1 | tee $(ECO_BUILD)/patch.log
+	set -o pipefail; $(ECO_ENV) $(ECO_OPENROAD) flow/noumea_eco/patch_route.tcl 2>&1 | tee $(ECO_BUILD)/patch_route.log
 
 # Repair timing and hold, then write the final views
 # The patch is extracted and repaired in func mode by repair.tcl, which is

@@ -37,6 +37,15 @@ set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [[$inst getMaster] getName]
 }
+
+# Track the nets that the patch changes
+# The router's incremental mode follows every edit from here on. A trial that
+# marked the nets in a later session, by taking a pin off and back, routed
+# none of the new nets.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
 # Create the patch's nets and resolve its references
@@ -199,6 +208,37 @@ proc cell_nets {inst} {
   }
   return $nets
 }
+proc mean_place {inst position wide} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach net [cell_nets $inst] {
+    if {!$wide && [net_loads $net] > 16} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $inst || ($wide && ![$iterm isOutputSignal])} {
+        continue
+      }
+      if {[dict exists $position $other]} {
+        if {[dict get $position $other] eq ""} {
+          continue
+        }
+        lassign [dict get $position $other] x y
+      } else {
+        lassign [$other getLocation] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
 set position [dict create]
 foreach inst $new_cells {
   dict set position $inst {}
@@ -206,37 +246,20 @@ foreach inst $new_cells {
 for {set round 0} {$round < 30} {incr round} {
   set moved [dict create]
   foreach inst $new_cells {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach net [cell_nets $inst] {
-      if {[net_loads $net] > 16} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        set other [$iterm getInst]
-        if {$other eq $inst} {
-          continue
-        }
-        if {[dict exists $position $other]} {
-          if {[dict get $position $other] eq ""} {
-            continue
-          }
-          lassign [dict get $position $other] x y
-        } else {
-          lassign [$other getLocation] x y
-        }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-    }
-    if {$count} {
-      dict set moved $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set place [mean_place $inst $position 0]
+    if {$place ne ""} {
+      dict set moved $inst $place
     }
   }
   dict for {inst xy} $moved {
     dict set position $inst $xy
+  }
+}
+
+# A cell whose every net is wide takes the mean place of those nets' drivers
+foreach inst $new_cells {
+  if {[dict get $position $inst] eq ""} {
+    dict set position $inst [mean_place $inst $position 1]
   }
 }
 set unplaced 0
@@ -267,7 +290,16 @@ foreach tie [$block getInsts] {
 
 # Legalize the new cells alone
 # Every start cell is locked, so only new cells move, into free sites
-# around the place that the averaging found.
+# around the place that the averaging found. Each new cell keeps a site
+# free on either side, so that the patch does not pack its area full and
+# leaves the router room for its pins. The new gates are padded; the new
+# flops, whose bus names the command cannot take, are not.
+set_placement_padding -instances [lmap inst $new_cells {
+  if {![string match eco_drift_* [$inst getName]]} {
+    continue
+  }
+  $inst getName
+}] -left 1 -right 1
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -285,7 +317,9 @@ foreach inst $locked {
 # other bits first. Each new flop takes the nearest of their leaf nets that
 # has room under the fanout limit and lies within 100 um. The others are
 # grouped by eight around a copy of the nearest sibling leaf's buffer, which
-# hangs on that leaf's parent net where it has room.
+# hangs on that leaf's parent net where it has room. Where no parent net of
+# the tree has room, a flop takes the nearest sibling leaf with room at any
+# distance.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -453,7 +487,37 @@ while {[llength $waiting]} {
     set parent [free_parent $block [lindex $leaves 0] $center_x $center_y]
   }
   if {$parent eq ""} {
-    error "patch: no net of the tree that clocks [$first getName] has room for another leaf"
+    set far 0
+    foreach flop $group {
+      lassign [$flop getLocation] x y
+      set best ""
+      set best_distance 1e18
+      foreach net $leaves {
+        set driver [net_driver $net]
+        if {$driver eq "" || [llength [$net getITerms]] - 1 >= $fanout_limit} {
+          continue
+        }
+        set distance [distance_to $driver $x $y]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "patch: neither a leaf nor a parent net of the tree that clocks [$flop getName] has room"
+      }
+      [$flop findITerm CLK] connect $best
+      puts [format "patch: %s on leaf %s, %.0f um away, since no parent net has room" [$flop getName] \
+        [$best getName] [expr {$best_distance / 1000.0}]]
+      incr hooked
+    }
+    set waiting [lmap flop $waiting {
+      if {$flop in $group} {
+        continue
+      }
+      set flop
+    }]
+    continue
   }
   set buffer [odb::dbInst_create $block [$template getMaster] clkbuf_eco_drift_leaf_$new_leaves]
   set leaf [odb::dbNet_create $block clknet_eco_drift_leaf_$new_leaves]
@@ -638,10 +702,11 @@ while {[llength $orphans]} {
 }
 puts "patch: $swept scan path buffers removed"
 
-# Tap high-fanout inputs from the nearest buffered copy
+# Tap each input from the nearest buffered copy of its signal
 # A new cell that reads a signal which repair has buffered into a tree is
-# moved to the tree's nearest net that has room under the fanout limit of 8,
-# so that a net of the frozen design does not gain dozens of loads.
+# moved to the tree's nearest net that has room under the fanout limit of 8.
+# A net of the frozen design then gains no dozens of loads, and no long
+# net, such as a pad's, is routed again for a load far from its driver.
 proc buffer_tree {net} {
   set nets [list $net]
   set index 0
@@ -673,7 +738,7 @@ foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} ||
-        [string match eco_drift_* [$net getName]] || [net_loads $net] <= $fanout_limit} {
+        [string match eco_drift_* [$net getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -681,7 +746,8 @@ foreach inst $new_cells {
     set best_distance 1e18
     foreach candidate [buffer_tree $net] {
       set point [net_point $candidate]
-      if {$point eq "" || [net_loads $candidate] >= $fanout_limit} {
+      set loads [expr {[net_loads $candidate] - ($candidate eq $net ? 1 : 0)}]
+      if {$point eq "" || $loads >= $fanout_limit} {
         continue
       }
       set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
@@ -723,8 +789,11 @@ foreach inst $locked {
 }
 global_connect
 
-# Route the nets whose pins changed
+# Mark the nets whose pins changed for routing
+# Their wires go now, and the routing stage routes them again. The nets and
+# the cells removed are written out for it and for the record.
 set after [net_pins $block]
+set stream [open $build/patch_nets.txt w]
 set touched 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
@@ -733,24 +802,16 @@ dict for {name pins} $after {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    puts $stream $name
     incr touched
   }
 }
-puts "patch: $touched nets to route"
-global_route -end_incremental
-detailed_route -output_drc $build/patch_drc.rpt -droute_end_iter 64 -verbose 1
-for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-  detailed_route -output_drc $build/patch_drc.rpt -droute_end_iter 64 -verbose 1
-}
-check_antennas
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
+close $stream
+puts "patch: $touched nets to route, listed in $build/patch_nets.txt"
+global_route -end_incremental -congestion_report_file $build/patch_congestion.rpt
 
 # Count the change
 set added 0
-set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
@@ -765,6 +826,6 @@ foreach name $removed {
   puts $stream $name
 }
 close $stream
-puts "patch: $added cells added, [llength $removed] removed (listed in $build/patch_removed.txt), $touched nets routed again"
-write_db $build/eco_1.odb
-puts "patch: wrote $build/eco_1.odb"
+puts "patch: $added cells added, [llength $removed] removed (listed in $build/patch_removed.txt), $touched nets to route"
+write_db $build/patch.odb
+puts "patch: wrote $build/patch.odb"

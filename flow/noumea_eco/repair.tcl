@@ -75,13 +75,38 @@ foreach inst [$block getInsts] {
 # Track the nets that the repairs change
 global_route -start_incremental
 
+# Note release 1.1's cells
+# None of them may move. On a trial that legalized them freely, 16 of the 21
+# that the repairs resized moved. The Tcl upsizing below leaves them alone,
+# and a resize by the resizer is kept only where the new size fits at the
+# cell's place (see the legalization).
+set stream [open $build/start_instances.txt]
+set start_cells [dict create]
+foreach line [split [read $stream] \n] {
+  if {$line ne ""} {
+    dict set start_cells [lindex [split $line " "] 0] 1
+  }
+}
+close $stream
+set start_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    lappend start_insts $inst
+  }
+}
+puts "eco: [llength $start_insts] cells of release 1.1 are not resized"
+
 # Upsize weak buffers on long routed wires
 # repair_design reads no SPEF here (EST-0027, it falls back to wire load
 # models), and it left 2x placement buffers on 0.6 to 0.9 pF of routed wire
 # across the bank rows, where no repeater fits, with up to 1.9 ns of slew at
 # slow. Every buffer or inverter below 16x whose output slew passes 1 ns at
 # slow becomes its 16x size, which needs no new net.
+# A release 1.1 buffer or inverter is not upsized but relieved: a new 16x
+# buffer at its output takes its loads. The shift round upsizes any past
+# 1 ns, which would move it, so these are taken from 0.8 ns.
 set upsized 0
+set weak_start {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind]} {
@@ -92,7 +117,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [sta::find_pin [$inst getName]/$output]
-  if {$pin ne "NULL" && [get_property $pin slew_max] > 1.0} {
+  if {$pin eq "NULL"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {[dict exists $start_cells [$inst getName]]} {
+    if {$slew > 0.8} {
+      lappend weak_start [$inst findITerm $output]
+    }
+  } elseif {$slew > 1.0} {
     $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
     incr upsized
   }
@@ -155,6 +188,7 @@ proc insert_net_buffer {block net loads master name location} {
   $buffer setPlacementStatus PLACED
 }
 proc mend_electrical {block build round} {
+  global start_cells
   set report $build/eco_${round}_electrical.rpt
   set_max_transition 2.2 [current_design]
   report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits > $report
@@ -210,10 +244,10 @@ proc mend_electrical {block build round} {
       }
       insert_net_buffer $block $net [lmap load $far {lindex $load 0}] sg13g2_buf_8 eco${round}_fanout_$count [list $x $y]
       puts "eco: $name ($master) hands [llength $far] loads to a new 8x buffer"
-    } elseif {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind]} {
+    } elseif {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind] && ![dict exists $start_cells [$inst getName]]} {
       $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
       puts "eco: $name driver [$inst getName] upsized from $master to 16x"
-    } elseif {[regexp {^sg13g2_(buf|inv)_16$} $master]} {
+    } elseif {[regexp {^sg13g2_(buf|inv)_16$} $master] && ![dict exists $start_cells [$inst getName]]} {
       set x 0
       set y 0
       set loads [expr {[llength [$net getITerms]] - 1}]
@@ -234,6 +268,13 @@ proc mend_electrical {block build round} {
     incr count
   }
   puts "eco: $count nets over an electrical limit mended"
+}
+set relieved 0
+foreach driver $weak_start {
+  lassign [$driver getAvgXY] ok x y
+  insert_net_buffer $block [$driver getNet] {} sg13g2_buf_16 eco${round}_relieve_$relieved [list $x $y]
+  puts "eco: [[$driver getInst] getName] of release 1.1 relieved by a 16x buffer at its output"
+  incr relieved
 }
 mend_electrical $block $build $round
 
@@ -264,30 +305,61 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_clocks {clk_res clk_res_pin}]
 }
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
-# Legalize only the new and resized cells
+
+# Keep each resized cell of release 1.1 at its place
+# A resized release 1.1 cell keeps its new size where, at its old origin,
+# it overlaps no other cell of its row; elsewhere it takes its old size
+# back, so that no release 1.1 cell has to move.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set kept_sizes 0
+set reverted 0
+foreach inst $start_insts {
+  set name [$inst getName]
+  if {[dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set overlap 0
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$other ne $inst && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+      set overlap 1
+    }
+  }
+  if {$overlap} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $masters_before $name]]
+    incr reverted
+  } else {
+    incr kept_sizes
+  }
+}
+puts "eco: $kept_sizes resized release 1.1 cells keep their size in place, $reverted take their old size back"
+report_worst_slack -max
+report_worst_slack -min
+
+# Legalize only the new cells
 # With every cell free, legalizing the 200 or so upsized buffers of a round
-# pushed clock leaf buffers of the tile logic 280 um from their registers,
-# and 25 clock pins reached 258 ps at typical. Cells that the round left
-# alone are locked while it runs. Should that fail, the cells are freed
-# again and legalized together.
+# of release 1.1 pushed clock leaf buffers of the tile logic 280 um from
+# their registers. Here every release 1.1 cell is locked, and so is every
+# new cell that the round left alone.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
-      [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ([dict exists $start_cells $name] ||
+      ([dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]))} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "eco: [llength $locked] unchanged cells locked for legalization"
-if {[catch {detailed_placement -max_displacement {1000 700}} message]} {
-  puts "eco: legalization around locked cells failed ($message), legalizing every cell"
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set locked {}
-  detailed_placement -max_displacement {1000 700}
-}
+puts "eco: [llength $locked] cells locked for legalization"
+detailed_placement -max_displacement {1000 700}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -6,7 +6,7 @@
 ECO_STEP_MAKE = $(SIGNOFF_MAKE)
 ECO_VIEWS = CHIP_FINAL=$(ECO_BUILD)
 
-.PHONY: eco-model-check-test eco-cases-check-test eco-check-scan eco-scan-shift eco-check-clock-tree eco-check-tm2-spacing eco-flat-timing eco-four-state \
+.PHONY: eco-model-check-test eco-cases-check-test eco-frozen-except eco-check-frozen-except eco-check-frozen-except-test eco-check-scan eco-scan-shift eco-check-clock-tree eco-check-tm2-spacing eco-flat-timing eco-four-state \
   eco-check-ir-sources eco-handoff eco-cases-check eco-model-check
 
 eco-check-scan:
@@ -71,6 +71,19 @@ eco-cases-check-test:
 	sed -i '100s/^./f/' $(CHECKS_BUILD)/eco_cases_bad/drift_recovery.hex
 	$(call checks_expect_failure,$(MAKE) --no-print-directory eco-cases-check ECO_CASES=$(CHECKS_BUILD)/eco_cases_bad,drift_recovery.hex differ)
 
+# Name the removed cells in the sign-off file's [frozen] table
+eco-frozen-except:
+	$(PYTHON) flow/noumea_eco/frozen_except.py $(ECO_BUILD)/patch_removed.txt signoff/noumea_eco.toml --write
+
+eco-check-frozen-except:
+	$(PYTHON) flow/noumea_eco/frozen_except.py $(ECO_BUILD)/patch_removed.txt signoff/noumea_eco.toml --check
+
+eco-check-frozen-except-test:
+	@mkdir -p $(CHECKS_BUILD)
+	sed '/^except = \[/,/^\]/c except = []' signoff/noumea_eco.toml > $(CHECKS_BUILD)/noumea_eco_no_except.toml
+	$(call checks_expect_failure,$(PYTHON) flow/noumea_eco/frozen_except.py $(ECO_BUILD)/patch_removed.txt \
+	  $(CHECKS_BUILD)/noumea_eco_no_except.toml --check,FAIL except list)
+
 # Judge the ECO level
 # It follows the chip's run, whose database is the ECO's start.
 $(ECO_BUILD)/signoff.done: $(ECO_BUILD)/final.gds
@@ -93,7 +106,9 @@ $(eval $(call signoff_step,eco-patch,eco-patch,eco-synth chip-final,))
 $(eval $(call signoff_step,eco-final,eco-final,eco-patch,))
 $(eval $(call signoff_step,eco-gds,eco-gds,eco-final bank-gds,))
 $(eval $(call signoff_step,eco-check-ir-sources,eco-check-ir-sources,eco-final,))
-$(eval $(call signoff_step,eco-signoff,eco-signoff-run -o $(BANK_BUILD)/signoff.done -o $(ECO_BUILD)/final.gds,eco-gds,bank-signoff chip-signoff eco-check-ir-sources))
+$(eval $(call signoff_step,eco-check-frozen-except,eco-check-frozen-except,eco-patch,))
+$(eval $(call signoff_step,eco-check-frozen-except-test,eco-check-frozen-except-test,eco-patch,))
+$(eval $(call signoff_step,eco-signoff,eco-signoff-run -o $(BANK_BUILD)/signoff.done -o $(ECO_BUILD)/final.gds,eco-gds,bank-signoff chip-signoff eco-check-ir-sources eco-check-frozen-except))
 $(eval $(call signoff_step,eco-check-scan,eco-check-scan,eco-final,))
 $(eval $(call signoff_step,eco-scan-shift,eco-scan-shift,eco-final,))
 $(eval $(call signoff_step,eco-check-clock-tree,eco-check-clock-tree,eco-final,eco-signoff))
@@ -107,5 +122,5 @@ $(eval $(call signoff_step,eco-handoff,eco-handoff,eco-gds,))
 # The signoff target's prerequisites were read with handoff.mk, ahead of
 # this file, so the new steps are added to them here.
 signoff: $(addprefix signoff-step-,eco-source eco-model-check eco-model-check-test eco-cases-check eco-cases-check-test eco-synth eco-patch eco-final eco-gds \
-  eco-check-ir-sources eco-signoff eco-check-scan eco-scan-shift eco-check-clock-tree eco-check-straps \
+  eco-check-ir-sources eco-check-frozen-except eco-check-frozen-except-test eco-signoff eco-check-scan eco-scan-shift eco-check-clock-tree eco-check-straps \
   eco-check-tm2-spacing eco-flat-timing eco-four-state eco-handoff)

@@ -1,0 +1,177 @@
+Release 1.2: the drift recovery ECO
+====================================
+
+Release 1.2 adds the drift tracker's recovery rule (review row R29; plan,
+Release 1.2) to release 1.1 as an ECO. The frozen RTL, bench, model,
+constraints and flow scripts are release 1.1's; the change is three patches
+in ``eco/``, and ``flow/noumea_eco`` patches release 1.1's routed database
+(``build/noumea/final.odb``, the database of commit 8a65215's clean run).
+
+The runs below were made from the working tree of the commits that follow
+7186a49, on release 1.1's build of the clean run, one stage at a time. No
+ECO database has passed sign-off yet, and the clean ``make signoff`` of a
+release 1.2 commit has not been run.
+
+The patched copy
+----------------
+
+``make eco-source`` copies ``rtl/``, ``tb/``, ``model/`` and ``design.json``
+to ``build/eco`` and applies the three patches there. On that copy:
+
+- the model's recovery check (``make eco-model-check``): 18 passed, 0
+  failed; a -200 step with the reset configuration is 99% labelled 0 or 1
+  by frame 5 (F = 5), the +800 cover over 80% of the frame holds the offset
+  for 20 frames and the frame after it is 100% background. With the rule
+  taken out (``make eco-model-check-test``) 13 of its 18 cases fail.
+- every release 1.1 expected stream is what the patched model writes, and
+  so is the new run's (``make eco-cases-check``).
+- ``signoff run signoff/noumea_eco.toml --only lock,design,bench``: the
+  bench's 12 runs pass, 39.4 s of simulation together, the new run
+  drift_recovery included. On the frozen RTL that run fails (frame 5: 0 of
+  81,920 pixels labelled 0 or 1).
+- with coverage and mutants: coverage passes, and mutants pass with 4
+  survivors in control logic, none in the drift tracker.
+
+The ECO stage
+-------------
+
+``make eco-patch`` compares the two RTL versions register by register with
+Yosys and patches the changed logic into release 1.1's database
+(``flow/noumea_eco/changed_registers.py``, ``cone_diff.py``, ``patch.tcl``,
+``patch_route.tcl``). Its estimate, before any layout was touched::
+
+   changed_registers: 10573 proven, 197 unproven signal bits, 43 new wires
+   cone_diff: 1327 synthesis buffers left out of the copy
+   cone_diff: 83 changed sinks on existing instances, 239 new flops, 4090 gates to copy, 115 gate outputs reused
+
+The stage then reported (trial A, the database judged below)::
+
+   patch: 4090 gates, 239 flops, 83 changed pins from build/noumea_eco/patch_cones.tcl
+   patch: 4329 cells created, 0 tie cells, 83 pins moved
+   patch: 821 cells removed with the logic that they served
+   patch: 16 new flops on existing leaves, 30 new leaf buffers
+   patch: 235 new flops of tree clk_in stitched into chain 1 between u_core.u_drift.last_change\[3\]$_DFFE_PN0P_ and u_core.u_drift.quotient\[7\]$_DFFE_PN0P_
+   patch: 4 new flops of tree u_core.clk_host stitched into chain 0 between u_core.u_host.packet_shift\[32\]$_DFFE_PN0P_ and u_core.u_host.packet_shift\[34\]$_DFFE_PN0P_
+   patch: 296 inputs moved to a nearer buffered copy of their signal
+   scan: chain 0 of 1633 flops from host_data[0] to res_data[0]
+   scan: chain 1 of 1587 flops from host_data[1] to res_data[1]
+   scan: chain 2 of 1492 flops from host_data[2] to res_data[2]
+   scan: chain 3 of 1492 flops from host_data[3] to res_data[3]
+   patch: 4838 nets to route, listed in build/noumea_eco/patch_nets.txt
+
+The chain that held 1,352 flops (chain 1 in the scan stage's numbering)
+holds 1,587, within the 1,700 limit.
+
+``make eco-final`` extracts the patched database, repairs it in func mode
+(``flow/noumea_eco/repair.tcl``), runs release 1.1's shift round
+(``flow/noumea/eco.tcl``, round 3) and its final stage; ``make eco-gds``
+streams, fills and seals the GDS with release 1.1's ``gds.py``.
+
+What failed on the way
+----------------------
+
+Each of these stopped or spoiled a trial of the stage, and the fix is in the
+committed scripts:
+
+- A structural comparison of the two synthesized netlists marked 6,656 pins
+  in every unit as changed, since ABC maps unchanged logic differently once
+  any of it changes. The changed registers now come from an equivalence
+  check of the two RTL versions, which leaves the 83 data pins of
+  ``u_drift`` and the new flops.
+- Synthesis named some persisting flops differently: four ``step_limit``
+  bits became numbered flops, and reset-to-one flops drive numbered nets
+  whose numbers differ between the runs (one false match named
+  ``u_core.u_host.drift_cfg[14]`` twice). Flops are now matched by the
+  named net that they drive.
+- Clock leaves of the ``u_drift`` area were full: 409 leaves of the
+  register tree carry 8 sinks each, Liberty's fanout limit, with 94 spare
+  places in all. New leaf buffers (copies of a sibling's ``sg13g2_buf_16``)
+  first hung on a bank's delay chain, on a trunk line and below other
+  leaves; they now go only on a net that drives leaf buffers alone. The
+  host clock tree has no such net with room, so three of its new flops sit
+  on sibling leaves 102 to 117 um away.
+- The first routing of the patch left 26 shorts of ``rst_n_in`` with bank
+  9's obstruction on Metal3: a new gate read the reset pad's net, whose
+  whole route was redone. New inputs now take the nearest buffered copy of
+  their signal, and the route is clean.
+- A global route of the patch without the routing stage's layer
+  adjustments ran for over 15 minutes in maze routing and was stopped; with
+  the adjustments it takes about a minute.
+- Release 1.1's func ECO rounds re-aim the banks' clock stages under names
+  of their round (``clkbuf_delay_bank6_eco2_0``), which release 1.1 already
+  holds; round 2 run again stopped with DRT-0073. ``repair.tcl`` is that
+  round without the clock moves.
+- Marking release 1.1's cells dont_touch to keep them in place stopped the
+  resizer (RSZ-3006, ODB-0370). ``repair.tcl`` now keeps a resize of a
+  release 1.1 cell only where the new size fits at its place, and locks
+  every release 1.1 cell while legalizing.
+- Release 1.1's shift round upsized 11 of release 1.1's ``sg13g2_buf_1``
+  cells near the patch, whose slew the new loads had taken past 1 ns, and
+  moved them when legalizing (frozen placement: 11 changes, cells_moved
+  11). ``repair.tcl`` now relieves every release 1.1 buffer past 0.8 ns
+  with a new 16x buffer at its output (139 on the next run), after which
+  the shift round upsized none. That database was not judged by sign-off.
+
+Sign-off of trial A
+-------------------
+
+Trial A is the database of the first complete pass (patch with the routes
+of a second session, ``repair.tcl``, release 1.1's shift round and final
+stage, GDS), judged by ``signoff run`` of a copy of
+``signoff/noumea_eco.toml`` that points at it. It passed lock, design,
+size, structure, crossings, antenna, electrical, slack, bench, corners,
+placement, grid, constrained, exceptions, clocks, sdc, coverage and
+macros. It failed:
+
+- routing, parasitics and LVS: 4,282 of the patch's nets open, for
+  example ``eco_drift_net_170 (eco_drift_1093/B on Metal1 ... does not
+  reach eco_drift_994/Y)``. The patch's routes were made in a second
+  session that marked its nets by taking a pin off and back; the router
+  routed none of the new nets, and the detailed router, with no guides for
+  them, reported 0 violations. Its slack figures therefore leave those
+  nets without parasitics.
+- equiv: ``7 of 4586 registers' next states differ from the synthesised
+  netlist``: ``drift_state[0]``, ``drift_state[2]``, ``last_change[0]`` and
+  ``readback_data[28]`` to ``[31]``. The RTL comparison proves them equal,
+  but synthesis recoded the drift tracker's state machine and, in release
+  1.1, folded ``DRIFT_CFG`` bits 31:28 to 0 ahead of the read-back
+  registers. Gate simulation of the final netlist (8 of 24 runs), rtl,
+  power and ir (the workload fails on the final netlist) fail with them.
+- frozen and goals: 11 release 1.1 cells moved (above).
+
+Since then, and not yet judged by a sign-off run:
+
+- ``cone_diff.py`` takes as changed a flop whose structure differs and
+  which reads a new flop or sits in a unit whose existing registers
+  changed. Its estimate now names all seven registers: 230 changed pins,
+  239 new flops, 4,756 gates to copy.
+- The patch stage routes its nets globally in its own session, as release
+  1.1's timing ECO does. Two such runs were stopped after 15 and 25
+  minutes in the global router's maze routing, with no result. A full
+  global route of the patched database, as a scratch trial, was started
+  to see whether it gives guides in reasonable time; its outcome is not
+  part of this record.
+
+Figures
+-------
+
+Trial A against release 1.1 (release 1.1 from its clean run, sign-off
+``build/signoff/noumea_full``). Trial A's timing leaves 4,282 nets without
+parasitics, so its slacks are not sign-off figures.
+
+=============================================  ==============  ==================
+figure                                         release 1.1     trial A
+=============================================  ==============  ==================
+setup at slow, func and bist (ns)              +0.273          +0.238
+hold at fast, worst mode (ns)                  +0.103          +0.101
+cells added / removed / resized / moved        --              4,681 / 823 / 15 / 11
+nets rerouted                                  --              2,234
+scan chains (flops)                            1,629, 1,352,   1,633, 1,587,
+                                               1,492, 1,492    1,492, 1,492
+IR drop, power, own flat timing, clock-tree    see release     not run: the
+check                                          1.1's record    database is not final
+=============================================  ==============  ==================
+
+The cells figures are sign-off's frozen check of trial A
+(``signoff run --only frozen,structure,goals``). The goals' targets are
+cells_moved 0, cells_added at most 5,000 and nets_rerouted at most 4,838.

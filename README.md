@@ -34,8 +34,8 @@ both levels:
     SIGNOFF PASS noumea: 31 passed; not applicable: frozen, rebuilt, faults
 
 The kit's extra DRC rules are left out at a release of over 10,000 cells. `make handoff` from the same databases
-wrote the views with a manifest that names commit 8a65215 (record, Release runs and hand-off). `signoff/pending` is removed: its last
-row, `clock_tree`, was closed by this run, whose own clock-tree check passes at every corner and mode (register skew
+wrote the views with a manifest that names commit 8a65215 (record, Release runs and hand-off). Release 1.1 left `signoff/pending` empty: its
+last row, `clock_tree`, was closed by this run, whose own clock-tree check passes at every corner and mode (register skew
 0.370 ns and bank clock pins within 0.103 ns of each other at slow).
 
 What release 1.1 leaves thin, each written up in the record:
@@ -49,6 +49,25 @@ What release 1.1 leaves thin, each written up in the record:
   ECO's repair buffer made no buffer there (trial t13 in the record), and a buffer placed by script on that net was
   not tried.
 - The own flat timing of both levels passes with setup +0.005 ns at slow on that path (release 1.0: +0.206 ns).
+
+### Release 1.2 (in progress)
+
+Release 1.2 adds the drift tracker's recovery rule, so that a uniform sensor step no longer holds the offset until
+an engine reset (review row R29; Noumea-TBE interface and behaviour, Drift tracker; plan, Release 1.2). It is made as
+an ECO on release 1.1's routed database: the frozen sources stay as they are, `eco/` holds the RTL, model and bench
+patches, and `flow/noumea_eco` compares the two RTL versions, copies the changed logic into the database, routes it
+and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
+
+- The rule is in the specification and the plan, reviewed (review rows D1 to D21, two serious cases left open with
+  the engine reset as their way out), and in the patched model, whose recovery check passes its 18 cases and fails
+  13 of them with the rule taken out.
+- The patched copy's bench passes all 12 runs, the new drift_recovery run included, in 39.4 s of simulation; the
+  frozen chip fails that run. Coverage and mutants pass on the patched design. CI runs the patched copy's model
+  cases and bench.
+- No ECO database is signed off. The first complete pass (trial A) passed 18 of sign-off's checks, slack among
+  them, but left 4,282 of the patch's nets unrouted and 7 registers that synthesis had recoded or folded to
+  constants with release 1.1's logic; both are mended in the scripts and not yet rerun, and each stands in
+  `signoff/pending`. The clean `make signoff` of a release 1.2 commit has not been run.
 
 ### Releases
 
@@ -119,12 +138,13 @@ rest from the own check or bench run named.
 ## Using the repository
 
 You need the tools of the machine this project is built on: Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts in
-`$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout, Python 3 and the sign-off command
-`signoff`, which is the project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
+`$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout, Python 3, GNU patch and the
+sign-off command `signoff`, which is the project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 
 The test command is `make ci`. It runs what CI runs: the lock of the limits, lint, the drift script, design, bench,
-coverage and mutants at the chip level, design, bench and coverage at the bank level, both levels through placement with
-the early sign-off, the floorplan check and the chip's scan chains on its scan database, each check with its bad input.
+coverage and mutants at the chip level, design, bench and coverage at the bank level, release 1.2's patched copy with its
+model's recovery cases and its bench, both levels through placement with the early sign-off, the floorplan check and
+the chip's scan chains on its scan database, each check with its bad input.
 
 | target | what it builds |
 |---|---|
@@ -138,7 +158,10 @@ the early sign-off, the floorplan check and the chip's scan chains on its scan d
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist and one SDC per mode of both levels, in `build/handoff`, with a manifest |
 | `make pinout`, `make report-excerpts` | the pinout table and package drawing, and the sign-off excerpts by mode and corner |
 | `make chip-picture`, `bank-picture`, `chip-placed-picture`, `chip-clock-picture` | the layout pictures in `runs/`, and the clock structure over the floorplan from the clock-tree stage's database |
-| `make signoff` | both levels from a clean checkout to GDS, their sign-off and every own check, ending with a count |
+| `make eco-source`, `eco-model-check`, `eco-cases-check` | release 1.2: the frozen sources with `eco/*.patch` applied in `build/eco`, the patched model's recovery cases, and the expected streams against the patched model |
+| `make eco-synth`, `eco-patch`, `eco-final`, `eco-gds` | release 1.2's ECO on release 1.1's routed database in `build/noumea_eco`: synthesis of the patched copy, the patch and its routes, the func repair, release 1.1's shift round and final stage, and the GDS |
+| `make eco-signoff-run`, `eco-handoff` | the ECO level's sign-off (`signoff/noumea_eco.toml`) and its hand-off views in `build/handoff_eco` |
+| `make signoff` | both levels and release 1.2's ECO from a clean checkout to GDS, their three sign-offs and every own check, ending with a count |
 | `make chip-check-floorplan`, `bank-check-scan`, `chip-check-scan`, `bank-scan-shift`, `chip-scan-shift`, `bank-check-clock-tree`, `chip-check-clock-tree`, `bank-check-straps`, `chip-check-straps`, `chip-check-tm2-spacing`, `chip-check-ir-sources`, `flat-timing`, `abstract-vs-flat`, `chip-correlate`, `four-state`, `chip-four-state` | the project's own checks |
 | `make chip-check-floorplan-test`, `check-scan-test`, `scan-shift-test`, `check-clock-tree-test`, `check-straps-test`, `check-tm2-spacing-test`, `check-ir-sources-test`, `flat-timing-test`, `ground-coupling-test`, `abstract-vs-flat-test`, `chip-correlate-test`, `four-state-test`, `pinout-test`, `handoff-test` | each own check failing on a bad input kept in `tests/cases/` |
 | `make ci` | the checks of every landing |
