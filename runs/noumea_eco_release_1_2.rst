@@ -120,8 +120,9 @@ of a second session, ``repair.tcl``, release 1.1's shift round and final
 stage, GDS), judged by ``signoff run`` of a copy of
 ``signoff/noumea_eco.toml`` that points at it. It passed lock, design,
 size, structure, crossings, antenna, electrical, slack, bench, corners,
-placement, grid, constrained, exceptions, clocks, sdc, coverage and
-macros. It failed:
+placement, grid, constrained, exceptions, clocks, sdc, coverage, macros
+and mutants (19 checks). Its DRC had not ended when this record was
+written. It failed:
 
 - routing, parasitics and LVS: 4,282 of the patch's nets open, for
   example ``eco_drift_net_170 (eco_drift_1093/B on Metal1 ... does not
@@ -145,12 +146,27 @@ Since then, and not yet judged by a sign-off run:
   which reads a new flop or sits in a unit whose existing registers
   changed. Its estimate now names all seven registers: 230 changed pins,
   239 new flops, 4,756 gates to copy.
+- Trial C ran the committed ``patch.tcl`` (with the global router's layer
+  adjustments lowered to 0.3 on Metal2 and Metal3 and ``-allow_congestion``,
+  in a scratch copy) on the new estimate::
+
+     patch: 4756 gates, 239 flops, 230 changed pins from .../patch_cones.tcl
+     patch: 4995 cells created, 0 tie cells, 230 pins moved
+     patch: 1706 cells removed with the logic that they served
+     patch: 5678 nets to route
+
+  The chains came out as in trial A (1,633, 1,587, 1,492 and 1,492).
 - The patch stage routes its nets globally in its own session, as release
-  1.1's timing ECO does. Two such runs were stopped after 15 and 25
-  minutes in the global router's maze routing, with no result. A full
-  global route of the patched database, as a scratch trial, was started
-  to see whether it gives guides in reasonable time; its outcome is not
-  part of this record.
+  1.1's timing ECO does. That incremental global route has not finished in
+  any run: two runs of the committed stage were stopped after 15 and 25
+  minutes in the router's maze routing, and trial C's had run 16 minutes
+  when this record was written. A full global route of trial A's patched
+  database (trial B, scratch) took about a minute for each of its extra
+  iterations against overflow, where release 1.1's routing stage took 3
+  min 50 s for its whole global route with 34 of them. Why the patched
+  database routes so slowly is not known yet; the patch's unbuffered nets
+  of up to 113 loads, which the repair round splits only later, are the
+  first suspect. No ECO database has been routed completely since trial A.
 
 Figures
 -------

@@ -64,10 +64,13 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
 - The patched copy's bench passes all 12 runs, the new drift_recovery run included, in 39.4 s of simulation; the
   frozen chip fails that run. Coverage and mutants pass on the patched design. CI runs the patched copy's model
   cases and bench.
-- No ECO database is signed off. The first complete pass (trial A) passed 18 of sign-off's checks, slack among
+- No ECO database is signed off. The first complete pass (trial A) passed 19 of sign-off's checks, slack among
   them, but left 4,282 of the patch's nets unrouted and 7 registers that synthesis had recoded or folded to
-  constants with release 1.1's logic; both are mended in the scripts and not yet rerun, and each stands in
-  `signoff/pending`. The clean `make signoff` of a release 1.2 commit has not been run.
+  constants with release 1.1's logic, and 11 of release 1.1's buffers moved. The registers and the buffers are
+  mended in the scripts. Routing the patch in the session that makes it, which the scripts now do, has not yet
+  finished in any run: the global router takes about a minute for each of its passes against overflow on the
+  patched database. Each miss stands in `signoff/pending`. The clean `make signoff` of a release 1.2 commit has
+  not been run.
 
 ### Releases
 
