@@ -726,8 +726,8 @@ of ``signoff`` are named by what they report.
      - moderate
      - The 15/16 test counts against the scene, in which glint blobs are
        pixels outside the window.
-     - Model check_recovery (rules computed apart from the model on every
-       scored frame).
+     - None yet: no model case or bench run holds a glint blob during
+       recovery.
      - fixed
    * - D4
      - Sky on 12.5% of the frame with cloud residuals of plus or minus 400
@@ -735,8 +735,7 @@ of ``signoff`` are named by what they report.
        recovered.
      - moderate
      - Sky is left out of the total, window and scene counts.
-     - Model check_recovery; the bench run drift_recovery has no sky, so no
-       run has yet shown this on the RTL.
+     - None yet: no model case or bench run has sky during recovery.
      - fixed
    * - D5
      - "C' = ..." stood under "Under the first two rules", so a held frame
@@ -835,7 +834,7 @@ of ``signoff`` are named by what they report.
      - moderate
      - The background rule needs a count that is not 0, as the RTL always
        did.
-     - Model check_recovery.
+     - None: no run sets ``MIN_BACKGROUND`` to 0.
      - fixed
    * - D17
      - Release 1.1 text: it did not say when the sums and count clear, and a
