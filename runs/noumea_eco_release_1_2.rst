@@ -156,17 +156,76 @@ Since then, and not yet judged by a sign-off run:
      patch: 5678 nets to route
 
   The chains came out as in trial A (1,633, 1,587, 1,492 and 1,492).
-- The patch stage routes its nets globally in its own session, as release
-  1.1's timing ECO does. That incremental global route has not finished in
-  any run: two runs of the committed stage were stopped after 15 and 25
-  minutes in the router's maze routing, and trial C's had run 16 minutes
-  when this record was written. A full global route of trial A's patched
-  database (trial B, scratch) took about a minute for each of its extra
-  iterations against overflow, where release 1.1's routing stage took 3
-  min 50 s for its whole global route with 34 of them. Why the patched
-  database routes so slowly is not known yet; the patch's unbuffered nets
-  of up to 113 loads, which the repair round splits only later, are the
-  first suspect. No ECO database has been routed completely since trial A.
+- The patch stage routed its changed nets globally in its own session, as
+  release 1.1's timing ECO does. That incremental global route did not
+  finish in any run: two runs of the earlier stage were stopped after 15
+  and 25 minutes in the router's maze routing, and trial C's after about
+  30. A full global route of trial A's patched database (trial B, scratch)
+  took about a minute for each of its extra passes against overflow and had
+  not ended after 45 of the 50.
+
+Why the patch did not route
+---------------------------
+
+Three causes, found on scratch copies of the committed stage (trials D and
+E, with the committed cone set):
+
+- The database keeps the global router's layer adjustments of release
+  1.1's routing stage. A global route on release 1.1's final database
+  reported the same derated resources (Metal2 67.8%, Metal3 52.3%) whether
+  or not the session set them; setting 0.0 gave the full tracks. On a
+  routed database the router counts the release's detailed routes as usage
+  and skips their nets (``Routed nets: 0`` on the unpatched database), so
+  the adjustments, which stand for the detailed router's pin access at the
+  routing stage, came on top of real usage. The patch's nets then found
+  capacities of 3 to 17 tracks across the ``u_drift`` area and overflowed
+  (3,508 after two passes, every edge listed naming patch nets).
+- The averaging put the whole patch in one clump where the replaced logic
+  had been. Bins of 50 um around ``u_drift`` held new cells of about 2,000
+  um2 out of 2,100 to 2,300 um2 of cells in all, over 80% of the bin.
+- The router's incremental mode, in the session that made the edits, ran
+  on one thread: with the adjustments at 0.15 (trial F) it had spent over
+  4 minutes on the patch's nets without ending and was stopped.
+
+Ripping up every net with a pin within 20 or 60 um of the patch (10,206 and
+13,728 nets) did not cure the first cause: both were still overflowing after
+22 passes of 10 to 35 s. With the patch's nets alone routed in a session of
+their own, 0.0 on every layer routed without overflow in 5 passes (10 s,
+987,264 um of wire) and 0.15 in 21 passes (1 min 4 s, 1,161,576 um).
+
+The committed stage now:
+
+- spreads the new cells after the averaging: the rows are cut into bins of
+  20 um by four rows, and each new cell takes the nearest bin whose cells,
+  old and new, stay at or below 60% of its row area (``patch: 4215 of 4995
+  new cells spread to a bin under 60% of its row area, the furthest 469 um
+  from its place``);
+- takes the wires off the changed nets at the end of the patch stage and
+  routes them in the routing stage's own session: a global route at 0.15 on
+  Metal2 to Metal5, then the detailed router.
+
+Detailed routing of the patch
+-----------------------------
+
+The global route of the patch's nets then took 14 to 25 s without overflow,
+but the detailed router converged slowly. Its violations after each pass,
+on the same placement:
+
+=====  ======================================  =====  =====  =====  =====  =====  =====
+trial  nets routed                             0      1      2      3      4      5
+=====  ======================================  =====  =====  =====  =====  =====  =====
+G      5,681 (the patch's)                     29,305 12,599 12,038 5,199  3,875  3,434
+H      7,512 (and release nets within 0.3 um   25,480 9,451  8,267  --     --     --
+       of a new pin on Metal1 and Metal2)
+I      8,836 (and release nets on Metal1 to    26,057 10,401 9,531  ...
+       Metal3 over a new cell)
+=====  ======================================  =====  =====  =====  =====  =====  =====
+
+Release 1.1's routing stage, which routed every net, went from 14,270 to
+2,040, 1,596, 25 and 0. G took 4 to 11 minutes a pass. H was stopped after
+its second pass to free its cores. Freeing the release's wires by the new
+cells (H, I) lowered the first passes by about a fifth, not more, so the
+wires of release 1.1 that the router may not move are not the main cause.
 
 Figures
 -------

@@ -130,22 +130,23 @@ except = [
 reason = "the ECO removes the replaced logic's cells, which the patch stage lists; no start cell moves"
 
 # Targets of the ECO, from the estimate made before its run
-# The comparison of the two netlists gave 4,090 gates and 239 flops to add,
-# and about 30 clock leaf buffers; the repair rounds add buffers on top, so
-# cells_added allows 15% more. The patch stage then listed 4,838 nets whose
-# pins change, new nets included, which bounds the nets routed again. No
-# release 1.1 cell moves.
+# The comparison of the two netlists (cone_diff.py) gives 4,756 gates and
+# 239 flops to add, and the flops need about 30 clock leaf buffers. The
+# repair rounds add buffers on top: trial A's added 322, and cells_added
+# allows about 600. The patch stage lists 5,681 nets whose pins change, new
+# nets included, before any routing; the repair rounds route more, so
+# nets_rerouted allows 7,000. No release 1.1 cell moves.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 5000
+max = 5650
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4838
+max = 7000
 
 [[corner]]
 name = "slow_1p08V_125C"

@@ -38,15 +38,13 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [[$inst getMaster] getName]
 }
 
-# Track the nets that the patch changes
-# The router's incremental mode follows every edit from here on. A trial that
-# marked the nets in a later session, by taking a pin off and back, routed
-# none of the new nets.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
+# The patch's nets are routed by the routing stage
+# Each net whose pins change loses its wires at the end of this stage, and
+# the routing stage's global route, which routes only nets without wires,
+# takes them. The global router's incremental mode in this session
+# (global_route -start_incremental before the edits, -end_incremental
+# after) ran single-threaded for over 4 minutes on the patch's nets without
+# ending, where the same nets routed in a session of their own in 1 min 4 s.
 
 # Create the patch's nets and resolve its references
 # The database keeps bus bits in names escaped, as u_core.u_drift.offset\[3\].
@@ -266,15 +264,147 @@ set unplaced 0
 foreach inst $new_cells {
   if {[dict get $position $inst] eq ""} {
     incr unplaced
-    continue
   }
-  lassign [dict get $position $inst] x y
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
 }
 if {$unplaced} {
   error "patch: $unplaced new cells connect to nothing placed"
 }
+
+# Spread the new cells to a density cap
+# The averaging puts the whole patch in one clump where the removed logic
+# was. Trial C legalized that clump at over 90% of the row area around
+# u_drift, and the global router then spent a minute on each pass against
+# overflow there without ending. Here the row area is cut into bins of
+# 20 um by four rows, each bin's free area is its row length less macros
+# and blockages, and each new cell, in the order built, takes the nearest
+# bin to its place whose cells, old and new, stay at or below the cap.
+set spread_cap 0.60
+set bin_x 20000
+set first_row [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+set bin_y [expr {4 * $row_height}]
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set bins_x [expr {([$core xMax] - $core_x) / $bin_x + 1}]
+set bins_y [expr {([$core yMax] - $core_y) / $bin_y + 1}]
+set obstacles {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set capacity [dict create]
+set used [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  set free [list [list [$box xMin] [$box xMax]]]
+  foreach obstacle $obstacles {
+    lassign $obstacle ox0 oy0 ox1 oy1
+    if {$middle <= $oy0 || $middle >= $oy1} {
+      continue
+    }
+    set cut {}
+    foreach span $free {
+      lassign $span x0 x1
+      if {$ox1 <= $x0 || $ox0 >= $x1} {
+        lappend cut $span
+        continue
+      }
+      if {$ox0 > $x0} {
+        lappend cut [list $x0 $ox0]
+      }
+      if {$ox1 < $x1} {
+        lappend cut [list $ox1 $x1]
+      }
+    }
+    set free $cut
+  }
+  set j [expr {($middle - $core_y) / $bin_y}]
+  foreach span $free {
+    lassign $span x0 x1
+    for {set i [expr {($x0 - $core_x) / $bin_x}]} {$core_x + $i * $bin_x < $x1} {incr i} {
+      set left [expr {max($x0, $core_x + $i * $bin_x)}]
+      set right [expr {min($x1, $core_x + ($i + 1) * $bin_x)}]
+      if {$right > $left} {
+        dict incr capacity "$i,$j" [expr {($right - $left) * $row_height}]
+      }
+    }
+  }
+}
+proc bin_of {x y} {
+  global core_x core_y bin_x bin_y
+  return [list [expr {int(($x - $core_x) / $bin_x)}] [expr {int(($y - $core_y) / $bin_y)}]]
+}
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getWidth] * [$master getHeight]}]
+}
+set new_set [dict create]
+foreach inst $new_cells {
+  dict set new_set $inst 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_set $inst] || [$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock] ||
+      [[$inst getMaster] isPad]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [bin_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] i j
+  dict incr used "$i,$j" [cell_area $inst]
+}
+set spread_moves 0
+set spread_far 0.0
+foreach inst $new_cells {
+  lassign [dict get $position $inst] x y
+  lassign [bin_of $x $y] ti tj
+  set area [cell_area $inst]
+  set found ""
+  for {set ring 0} {$ring < 200 && $found eq ""} {incr ring} {
+    set best_distance 1e18
+    for {set i [expr {$ti - $ring}]} {$i <= $ti + $ring} {incr i} {
+      for {set j [expr {$tj - $ring}]} {$j <= $tj + $ring} {incr j} {
+        if {max(abs($i - $ti), abs($j - $tj)) != $ring || ![dict exists $capacity "$i,$j"]} {
+          continue
+        }
+        set load [expr {([dict exists $used "$i,$j"] ? [dict get $used "$i,$j"] : 0) + $area}]
+        if {$load > $spread_cap * [dict get $capacity "$i,$j"]} {
+          continue
+        }
+        set cx [expr {$core_x + ($i + 0.5) * $bin_x}]
+        set cy [expr {$core_y + ($j + 0.5) * $bin_y}]
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set found [list $i $j $cx $cy]
+        }
+      }
+    }
+  }
+  if {$found eq ""} {
+    error "patch: no bin under the density cap within 200 bins of [$inst getName]"
+  }
+  lassign $found i j cx cy
+  dict incr used "$i,$j" $area
+  if {$i != $ti || $j != $tj} {
+    incr spread_moves
+    set spread_far [expr {max($spread_far, (abs($cx - $x) + abs($cy - $y)) / 1000.0)}]
+    set x $cx
+    set y $cy
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+puts [format "patch: %d of %d new cells spread to a bin under %.0f%% of its row area, the furthest %.0f um from its place" \
+  $spread_moves [llength $new_cells] [expr {100 * $spread_cap}] $spread_far]
 foreach tie [$block getInsts] {
   if {![string match eco_drift_tie_* [$tie getName]] || [$tie getPlacementStatus] ne "NONE"} {
     continue
@@ -806,9 +936,94 @@ dict for {name pins} $after {
     incr touched
   }
 }
+
+# Free the new cells' sites
+# The new cells sit in sites that the release's routes cross. A net whose
+# detailed route has no guide cannot be moved by the detailed router, so
+# release 1.1's wires over the new cells blocked them: the first detailed
+# route of the spread patch, which kept every such wire, stood at 12,038
+# violations after its third pass, and one that freed only the wires within
+# 0.3 um of a new pin on Metal1 and Metal2 (1,831 nets) at 8,267. Each
+# signal net with a shape on Metal1 to Metal3, or a via from them, over a
+# new cell loses its wires here and is routed again with the patch's nets.
+# Clock nets keep theirs.
+set pin_layers {Metal1 Metal2 Metal3}
+set cell_bin 10000
+set new_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  for {set i [expr {$x0 / $cell_bin}]} {$i <= $x1 / $cell_bin} {incr i} {
+    for {set j [expr {$y0 / $cell_bin}]} {$j <= $y1 / $cell_bin} {incr j} {
+      dict lappend new_boxes "$i,$j" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+proc over_new_cell {x0 y0 x1 y1} {
+  global new_boxes cell_bin
+  for {set i [expr {$x0 / $cell_bin}]} {$i <= $x1 / $cell_bin} {incr i} {
+    for {set j [expr {$y0 / $cell_bin}]} {$j <= $y1 / $cell_bin} {incr j} {
+      if {![dict exists $new_boxes "$i,$j"]} {
+        continue
+      }
+      foreach entry [dict get $new_boxes "$i,$j"] {
+        lassign $entry bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set freed 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match clknet_* [$net getName]]} {
+    continue
+  }
+  set over 0
+  $path_iterator begin $wire
+  while {!$over && [$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni $pin_layers} {
+        continue
+      }
+      set box [$shape getBox]
+      if {[over_new_cell [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set over 1
+        break
+      }
+    }
+  }
+  if {$over} {
+    odb::dbWire_destroy $wire
+    puts $stream [$net getName]
+    incr freed
+  }
+}
 close $stream
-puts "patch: $touched nets to route, listed in $build/patch_nets.txt"
-global_route -end_incremental -congestion_report_file $build/patch_congestion.rpt
+puts "patch: $touched nets to route, and $freed nets of release 1.1 whose wires crossed a new cell, listed in $build/patch_nets.txt"
+set touched [expr {$touched + $freed}]
 
 # Count the change
 set added 0
