@@ -227,6 +227,30 @@ its second pass to free its cores. Freeing the release's wires by the new
 cells (H, I) lowered the first passes by about a fifth, not more, so the
 wires of release 1.1 that the router may not move are not the main cause.
 
+The detailed router's report after I's second pass (trial K, a copy of I
+that wrote a report each pass) named the cause: 8,443 of its 10,401
+violations were on Metal2, 7,937 of all were shorts, and 6,189 of those on
+Metal2 were between two nets routed in this session. They lay around the
+patch's centre (2,887 in the 200 um square at x 2,400, y 2,200 um, and
+most of the rest in the squares beside it). The global route at 0.15 on
+Metal2 had sent more wire there than Metal2 holds beside the new cells'
+pins. At 0.4 on Metal2 and 0.3 on Metal3 (committed), with the same
+placement and the same 8,836 nets (trial L), the detailed router went
+22,359, 3,993, 3,372, 636, 312, 233, 178, 93, 51, 51, 19, 19 and 0 in 13
+passes (33 minutes).
+
+Trial L then repaired 51 antenna nets with diodes and routed again (2,676,
+367, 349, 209, 191, 137, then 2 for ten passes: two shorts of
+``eco_drift_net_3088`` with VSS on Metal2), and the session ended without
+a message in the 16th pass. Trial M repaired antennas on the global routes
+first, as release 1.1's routing stage does (54 nets): the detailed router
+then stopped at once with ``[ERROR DRT-1231] Pin _37438_/X does not have
+access point`` and four more such pins beside new diodes. The committed
+stage routes first and saves the routed database
+(``patch_routed.odb``) before its antenna rounds. Trial N ran it and
+repeated trial L's route pass for pass (22,359, 3,993, 3,372, 636 ... 0),
+as the router does at a fixed thread count.
+
 Figures
 -------
 

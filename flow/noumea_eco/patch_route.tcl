@@ -29,8 +29,16 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_report_file $build/patch_congestion.rpt -verbose
 
-# Route, repair antennas and fill the rows
+# Route, save, then repair antennas on the detailed routes
+# Trial L routed clean (0 violations after 13 passes), then repaired 51
+# antenna nets with diodes and routed again: that second route stood at two
+# shorts of a patch net with VSS on Metal2 after 15 passes, and the session
+# ended without a word in the 16th. Repairing antennas on the global routes
+# first, as release 1.1's routing stage does, put diodes where five pins
+# then had no access point, and the detailed router stopped (DRT-1231). The
+# routed database is saved before the antenna rounds.
 detailed_route -output_drc $build/patch_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $build/patch_routed.odb
 for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   detailed_route -output_drc $build/patch_drc.rpt -droute_end_iter 64 -verbose 1

@@ -67,10 +67,15 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
 - No ECO database is signed off. The first complete pass (trial A) passed 19 of sign-off's checks, slack among
   them, but left 4,282 of the patch's nets unrouted and 7 registers that synthesis had recoded or folded to
   constants with release 1.1's logic, and 11 of release 1.1's buffers moved. The registers and the buffers are
-  mended in the scripts. Routing the patch in the session that makes it, which the scripts now do, has not yet
-  finished in any run: the global router takes about a minute for each of its passes against overflow on the
-  patched database. Each miss stands in `signoff/pending`. The clean `make signoff` of a release 1.2 commit has
-  not been run.
+  mended in the scripts. Each miss stands in `signoff/pending`.
+- Why the patch did not route is found (record, section Why the patch did not route): the database keeps the
+  routing stage's layer adjustments, which on top of the release's detailed routes left the patch's region no
+  capacity, and the patch sat in one clump at over 80% of its rows. The stage now spreads the new cells to 60% of
+  their rows, frees the release's wires over them, and routes the patch in a session of its own at 0.4 on Metal2
+  and 0.3 on Metal3. In trial L the patch's 8,836 nets then routed globally without overflow and in detail with 0
+  violations after 13 passes; the antenna round after it did not end clean (two shorts with VSS, then the
+  session ended in its 16th pass). The final stages, GDS and sign-off have not run on a routed patch since
+  trial A, and the clean `make signoff` of a release 1.2 commit has not been run.
 
 ### Releases
 
