@@ -251,6 +251,53 @@ stage routes first and saves the routed database
 repeated trial L's route pass for pass (22,359, 3,993, 3,372, 636 ... 0),
 as the router does at a fixed thread count.
 
+Timing of the spread patch
+--------------------------
+
+Trial P took trial N's routed database before its antenna rounds, filled
+it and ran the rest of ``make eco-final`` by hand in a scratch folder
+(``flow/noumea/extract.tcl``, then ``flow/noumea_eco/repair.tcl``). On the
+extracted routes the func repair round read::
+
+   worst slack max -20.83
+   worst slack min -2.33
+   tns max -3803.38
+
+and after its repairs (33 buffers and inverters upsized; 190 release 1.1
+outputs relieved by a new 16x buffer; 109 new 16x buffers at patch outputs
+and 90 new 8x buffers taking loads off patch nets; the resizer's 238
+buffers in 100 nets, 23 and 477 cells resized; 8 hold buffers)::
+
+   worst slack max -8.33
+   worst slack min 0.10
+
+Trial A, whose patch sat in one clump, read +0.238 ns at slow after the
+same stages. The worst path before repair ran from
+``u_core.u_drift.recover_window[1]`` through 17 new gates to
+``staged_window_count[2]`` in 30.6 ns of data path: single-strength gates
+(``sg13g2_xor2_1`` driving 0.451 pF at 5.8 ns of slew, ``sg13g2_nand2_1``
+driving 19 loads) across the spread. The greedy spread sends each cell to
+the nearest bin with room from its own averaged place, so neighbours on a
+logic chain land in different directions, up to 469 um apart; and the
+synthesis buffers that the patch leaves out (1,601) would have driven those
+wires. The engine reset's new fan-out (``eco_drift_519``, a
+``sg13g2_a21o_1``, 227 loads, 12.7 ns of slew) was the worst recovery path
+(-7.387 ns).
+
+The spread makes the patch routable but not timeable, so no database of
+this stage went on to the shift round, the final stage and sign-off. What
+comes next, from the paths above: spread the new cells with the global
+placer (``global_placement -skip_initial_place`` with every release 1.1
+cell fixed, at a target density), which keeps connected cells together
+while it spreads them, and buffer the new nets by their loads
+(``repair_design`` on the new nets) before the routing stage, so that the
+repair round after routing starts near the release's slack.
+
+Trial O repaired the 51 antenna nets on trial N's routed database with
+diodes and routed again with at most 12 passes (1,302, 160, 87, then 3 to
+the end), to take the wires off the nets that still had violations and
+route them once more.
+
 Figures
 -------
 

@@ -73,3 +73,6 @@ noumea,release_1_1_release,signoff_release,0.273,0.00,0.103,0,0,674654,8a65215
 model_bank,release_1_1_release,signoff_release,1.064,0.00,0.226,0,0,19387,8a65215
 noumea,release_1_1_t13_eco_buffering_stopped,eco_1,0.170,0.00,0.121,,,,5d0ba51 scratch
 noumea_eco,release_1_2_trial_a_unrouted_patch_nets,signoff_partial,0.238,0.00,0.101,,,,7186a49 working tree
+noumea_eco,release_1_2_trial_l_spread_patch_route,patch_route,,,,0,0,,a0dd0d2 scratch (antenna round not clean)
+noumea_eco,release_1_2_trial_n_spread_patch_route,patch_routed,,,,0,0,,85de436 scratch
+noumea_eco,release_1_2_trial_p_spread_patch_func_repair,eco_2,-8.33,,0.10,,,,85de436 scratch (before repair -20.83 / -3803.38 / -2.33)

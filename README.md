@@ -72,10 +72,13 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
   routing stage's layer adjustments, which on top of the release's detailed routes left the patch's region no
   capacity, and the patch sat in one clump at over 80% of its rows. The stage now spreads the new cells to 60% of
   their rows, frees the release's wires over them, and routes the patch in a session of its own at 0.4 on Metal2
-  and 0.3 on Metal3. In trial L the patch's 8,836 nets then routed globally without overflow and in detail with 0
-  violations after 13 passes; the antenna round after it did not end clean (two shorts with VSS, then the
-  session ended in its 16th pass). The final stages, GDS and sign-off have not run on a routed patch since
-  trial A, and the clean `make signoff` of a release 1.2 commit has not been run.
+  and 0.3 on Metal3. In trials L and N the patch's 8,836 nets then routed globally without overflow and in detail
+  with 0 violations after 13 passes. The antenna round after it did not end clean in trial L (two shorts with VSS),
+  and the spread patch misses timing: the func repair round on its extracted routes (trial P) went from -20.83 to
+  -8.33 ns at slow, where trial A's clump read +0.238 ns (record, section Timing of the spread patch). The next
+  step is to spread with the global placer and buffer the new nets before routing. The final stages, GDS and
+  sign-off have not run on a routed patch since trial A, and the clean `make signoff` of a release 1.2 commit has
+  not been run.
 
 ### Releases
 
