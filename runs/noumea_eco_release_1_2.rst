@@ -285,18 +285,40 @@ wires. The engine reset's new fan-out (``eco_drift_519``, a
 (-7.387 ns).
 
 The spread makes the patch routable but not timeable, so no database of
-this stage went on to the shift round, the final stage and sign-off. What
-comes next, from the paths above: spread the new cells with the global
-placer (``global_placement -skip_initial_place`` with every release 1.1
-cell fixed, at a target density), which keeps connected cells together
-while it spreads them, and buffer the new nets by their loads
-(``repair_design`` on the new nets) before the routing stage, so that the
-repair round after routing starts near the release's slack.
+this stage went on to the shift round, the final stage and sign-off.
 
-Trial O repaired the 51 antenna nets on trial N's routed database with
-diodes and routed again with at most 12 passes (1,302, 160, 87, then 3 to
-the end), to take the wires off the nets that still had violations and
-route them once more.
+Trial Q (scratch) judged the spread at placement, on placement estimates
+at slow in func mode (``estimate_parasitics -placement``), with the global
+placer in place of the greedy spread: ``global_placement
+-skip_initial_place -density 0.7`` with every release 1.1 cell FIRM, then
+the stage's own legalization. The same script then ran ``repair_design``
+and ``repair_timing -setup`` on each database:
+
+=======================================  ==================  ==================
+figure                                   greedy spread (I)   global placer (Q)
+=======================================  ==================  ==================
+design wire length (HPWL, million um)    4.58                4.15
+worst slack / TNS, as placed (ns)        -7.59 / -2,012      -5.74 / -1,258
+after ``repair_design``                  -7.92 / -332        -0.60 / -2.03
+after ``repair_timing -setup``           -0.52 (313          +0.11 (6 buffers,
+                                         buffers, 345        9 resized)
+                                         resized)
+hold, as placed (ns)                     +0.43               +0.15
+=======================================  ==================  ==================
+
+The global placer took 77 s (404 iterations). The committed stage now
+spreads with it at a density of 0.7. Buffering the new nets before routing
+is not in the stage yet: ``repair_design`` on the whole database also
+touches release 1.1's nets, and the stage has no way yet to keep it to the
+patch's. A run of the committed stage (``make eco-patch``) was started when
+this record was written; its outcome is not in this record.
+
+Trial O repaired the 51 antenna nets on trial N's saved database
+(``patch_routed.odb``, read in a new session) with diodes and routed again:
+1,302, 160, 87, 3, 3, 3 and 0 violations in seven passes, where trial L,
+the same round in the session that had routed, had not ended. The
+antenna check then found 2 nets still over the ratio; a further round was
+not run.
 
 Figures
 -------

@@ -76,3 +76,5 @@ noumea_eco,release_1_2_trial_a_unrouted_patch_nets,signoff_partial,0.238,0.00,0.
 noumea_eco,release_1_2_trial_l_spread_patch_route,patch_route,,,,0,0,,a0dd0d2 scratch (antenna round not clean)
 noumea_eco,release_1_2_trial_n_spread_patch_route,patch_routed,,,,0,0,,85de436 scratch
 noumea_eco,release_1_2_trial_p_spread_patch_func_repair,eco_2,-8.33,,0.10,,,,85de436 scratch (before repair -20.83 / -3803.38 / -2.33)
+noumea_eco,release_1_2_trial_q_greedy_spread_placement_estimate,patch,-7.59,-2012.24,0.43,,,,85de436 scratch (after repair_design and repair_timing at placement -0.52)
+noumea_eco,release_1_2_trial_q_global_placer_spread_placement_estimate,patch,-5.74,-1257.65,0.15,,,,85de436 scratch (after repair_design and repair_timing at placement +0.11)

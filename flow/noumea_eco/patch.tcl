@@ -270,141 +270,33 @@ if {$unplaced} {
   error "patch: $unplaced new cells connect to nothing placed"
 }
 
-# Spread the new cells to a density cap
+# Spread the new cells with the global placer
 # The averaging puts the whole patch in one clump where the removed logic
-# was. Trial C legalized that clump at over 90% of the row area around
-# u_drift, and the global router then spent a minute on each pass against
-# overflow there without ending. Here the row area is cut into bins of
-# 20 um by four rows, each bin's free area is its row length less macros
-# and blockages, and each new cell, in the order built, takes the nearest
-# bin to its place whose cells, old and new, stay at or below the cap.
-set spread_cap 0.60
-set bin_x 20000
-set first_row [lindex [$block getRows] 0]
-set row_height [[$first_row getSite] getHeight]
-set bin_y [expr {4 * $row_height}]
-set core [$block getCoreArea]
-set core_x [$core xMin]
-set core_y [$core yMin]
-set bins_x [expr {([$core xMax] - $core_x) / $bin_x + 1}]
-set bins_y [expr {([$core yMax] - $core_y) / $bin_y + 1}]
-set obstacles {}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set capacity [dict create]
-set used [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-  set free [list [list [$box xMin] [$box xMax]]]
-  foreach obstacle $obstacles {
-    lassign $obstacle ox0 oy0 ox1 oy1
-    if {$middle <= $oy0 || $middle >= $oy1} {
-      continue
-    }
-    set cut {}
-    foreach span $free {
-      lassign $span x0 x1
-      if {$ox1 <= $x0 || $ox0 >= $x1} {
-        lappend cut $span
-        continue
-      }
-      if {$ox0 > $x0} {
-        lappend cut [list $x0 $ox0]
-      }
-      if {$ox1 < $x1} {
-        lappend cut [list $ox1 $x1]
-      }
-    }
-    set free $cut
-  }
-  set j [expr {($middle - $core_y) / $bin_y}]
-  foreach span $free {
-    lassign $span x0 x1
-    for {set i [expr {($x0 - $core_x) / $bin_x}]} {$core_x + $i * $bin_x < $x1} {incr i} {
-      set left [expr {max($x0, $core_x + $i * $bin_x)}]
-      set right [expr {min($x1, $core_x + ($i + 1) * $bin_x)}]
-      if {$right > $left} {
-        dict incr capacity "$i,$j" [expr {($right - $left) * $row_height}]
-      }
-    }
-  }
-}
-proc bin_of {x y} {
-  global core_x core_y bin_x bin_y
-  return [list [expr {int(($x - $core_x) / $bin_x)}] [expr {int(($y - $core_y) / $bin_y)}]]
-}
-proc cell_area {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master getWidth] * [$master getHeight]}]
-}
-set new_set [dict create]
-foreach inst $new_cells {
-  dict set new_set $inst 1
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $new_set $inst] || [$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock] ||
-      [[$inst getMaster] isPad]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lassign [bin_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] i j
-  dict incr used "$i,$j" [cell_area $inst]
-}
-set spread_moves 0
-set spread_far 0.0
+# was, over 80% of the rows around u_drift, and its nets did not route
+# (trial C). A greedy spread, each cell to the nearest 20 um bin under 60%
+# of its row area, routed but scattered the cells of a logic chain up to
+# 469 um apart: -7.59 ns at slow on placement estimates, and -0.52 ns after
+# buffering and setup repair there (trial Q, scratch). The global placer,
+# with every release 1.1 cell fixed and a target density of 0.7, keeps
+# connected cells together while it spreads them: -5.74 ns, and +0.11 ns
+# after the same buffering and repair, with 4.15 million um of wire against
+# 4.58 million for the greedy spread.
 foreach inst $new_cells {
   lassign [dict get $position $inst] x y
-  lassign [bin_of $x $y] ti tj
-  set area [cell_area $inst]
-  set found ""
-  for {set ring 0} {$ring < 200 && $found eq ""} {incr ring} {
-    set best_distance 1e18
-    for {set i [expr {$ti - $ring}]} {$i <= $ti + $ring} {incr i} {
-      for {set j [expr {$tj - $ring}]} {$j <= $tj + $ring} {incr j} {
-        if {max(abs($i - $ti), abs($j - $tj)) != $ring || ![dict exists $capacity "$i,$j"]} {
-          continue
-        }
-        set load [expr {([dict exists $used "$i,$j"] ? [dict get $used "$i,$j"] : 0) + $area}]
-        if {$load > $spread_cap * [dict get $capacity "$i,$j"]} {
-          continue
-        }
-        set cx [expr {$core_x + ($i + 0.5) * $bin_x}]
-        set cy [expr {$core_y + ($j + 0.5) * $bin_y}]
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set found [list $i $j $cx $cy]
-        }
-      }
-    }
-  }
-  if {$found eq ""} {
-    error "patch: no bin under the density cap within 200 bins of [$inst getName]"
-  }
-  lassign $found i j cx cy
-  dict incr used "$i,$j" $area
-  if {$i != $ti || $j != $tj} {
-    incr spread_moves
-    set spread_far [expr {max($spread_far, (abs($cx - $x) + abs($cy - $y)) / 1000.0)}]
-    set x $cx
-    set y $cy
-  }
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
 }
-puts [format "patch: %d of %d new cells spread to a bin under %.0f%% of its row area, the furthest %.0f um from its place" \
-  $spread_moves [llength $new_cells] [expr {100 * $spread_cap}] $spread_far]
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend fixed $inst
+  }
+}
+global_placement -skip_initial_place -density 0.7
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
 foreach tie [$block getInsts] {
   if {![string match eco_drift_tie_* [$tie getName]] || [$tie getPlacementStatus] ne "NONE"} {
     continue

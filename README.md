@@ -75,8 +75,10 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
   and 0.3 on Metal3. In trials L and N the patch's 8,836 nets then routed globally without overflow and in detail
   with 0 violations after 13 passes. The antenna round after it did not end clean in trial L (two shorts with VSS),
   and the spread patch misses timing: the func repair round on its extracted routes (trial P) went from -20.83 to
-  -8.33 ns at slow, where trial A's clump read +0.238 ns (record, section Timing of the spread patch). The next
-  step is to spread with the global placer and buffer the new nets before routing. The final stages, GDS and
+  -8.33 ns at slow, where trial A's clump read +0.238 ns (record, section Timing of the spread patch). On
+  placement estimates the global placer, with release 1.1's cells fixed, spreads the patch with its chains kept
+  together: +0.11 ns after buffering and setup repair, against -0.52 ns for the greedy spread (trial Q). The stage
+  now spreads with it; buffering the new nets before routing is not in the stage yet. The final stages, GDS and
   sign-off have not run on a routed patch since trial A, and the clean `make signoff` of a release 1.2 commit has
   not been run.
 
