@@ -235,7 +235,7 @@ except = [
   "fanout15641", "fanout15684", "fanout15685", "fanout15689", "fanout15690", "fanout15699", "fanout15711", "fanout15719",
   "fanout15720", "fanout15721", "fanout15731", "fanout15749", "fanout15750", "fanout15762", "fanout16429", "fanout16431",
   "fanout16432", "fanout16433", "fanout16503", "fanout16556", "fanout16866", "fanout16987", "fanout16988", "fanout16989",
-  "fanout17074", "fanout17075", "hold21290", "hold22675", "wire19893", "wire19894", "wire19912", "wire19913",
+  "fanout17074", "fanout17075", "hold21237", "hold22675", "wire19893", "wire19894", "wire19912", "wire19913",
   "wire19914", "wire19915", "wire19916", "wire19917",
 ]
 reason = "the ECO removes the replaced logic's cells, which the patch stage lists; no start cell moves"
