@@ -310,8 +310,44 @@ The global placer took 77 s (404 iterations). The committed stage now
 spreads with it at a density of 0.7. Buffering the new nets before routing
 is not in the stage yet: ``repair_design`` on the whole database also
 touches release 1.1's nets, and the stage has no way yet to keep it to the
-patch's. A run of the committed stage (``make eco-patch``) was started when
-this record was written; its outcome is not in this record.
+patch's. ``make eco-patch`` with the committed stage (run R, in
+``build/noumea_eco``) then reported::
+
+   patch: 4995 cells created, 0 tie cells, 230 pins moved
+   patch: 1706 cells removed with the logic that they served
+   [INFO GPL-1001] Global placement finished at iteration 404
+   patch: 5678 nets to route, and 2564 nets of release 1.1 whose wires crossed a new cell, listed in build/noumea_eco/patch_nets.txt
+   patch: 5024 cells added, 1708 removed (listed in build/noumea_eco/patch_removed.txt), 8242 nets to route
+
+Its global route took 12 s without overflow (the greedy spread's 1 min 7 s),
+and its detailed route went 11,104, 2,171, 1,818, 64 and 0 in five passes
+(the greedy spread's took 13). The antenna check then found 28 nets, which
+the stage repaired with diodes and routed again in the same session (980,
+108, 76 ... 0), then 2 more nets (295, 11, 2, 0), after which
+``check_antennas`` found none, and the stage wrote ``eco_1.odb``. One
+removed scan path buffer differs from the greedy spread's patch, and the
+except list was written again from this run.
+
+``make eco-final`` then started on it. ``repair.tcl`` read, on the
+extracted routes before its repairs::
+
+   worst slack max -7.18
+   worst slack min -2.32
+   tns max -1746.47
+
+(the greedy spread's routed patch: -20.83, -2.33, -3803.38). After its
+repairs (12 buffers and inverters upsized; 147 release 1.1 outputs relieved
+by a new 16x buffer; 93 new 8x buffers taking loads off patch nets; the
+resizer's 217 buffers in 83 nets, 5 and 15 cells resized) it reported::
+
+   worst slack max 0.11
+   worst slack min 0.10
+
+These two figures are the round's own, on its estimates for the nets that
+it changed, before it routes them; the greedy spread's round reported -8.33
+and 0.10 at the same point. The rest of ``make eco-final`` (the round's
+detailed route, extraction, release 1.1's shift round and final stage),
+the GDS and the ECO's sign-off had not ended when this record was written.
 
 Trial O repaired the 51 antenna nets on trial N's saved database
 (``patch_routed.odb``, read in a new session) with diodes and routed again:

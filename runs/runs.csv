@@ -78,3 +78,4 @@ noumea_eco,release_1_2_trial_n_spread_patch_route,patch_routed,,,,0,0,,85de436 s
 noumea_eco,release_1_2_trial_p_spread_patch_func_repair,eco_2,-8.33,,0.10,,,,85de436 scratch (before repair -20.83 / -3803.38 / -2.33)
 noumea_eco,release_1_2_trial_q_greedy_spread_placement_estimate,patch,-7.59,-2012.24,0.43,,,,85de436 scratch (after repair_design and repair_timing at placement -0.52)
 noumea_eco,release_1_2_trial_q_global_placer_spread_placement_estimate,patch,-5.74,-1257.65,0.15,,,,85de436 scratch (after repair_design and repair_timing at placement +0.11)
+noumea_eco,release_1_2_run_r_global_placer_patch,eco_1,-7.18,-1746.47,-2.32,0,0,,071a355 build/noumea_eco (func repair round's own estimate after repair +0.11 setup +0.10 hold)

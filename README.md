@@ -78,9 +78,11 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
   -8.33 ns at slow, where trial A's clump read +0.238 ns (record, section Timing of the spread patch). On
   placement estimates the global placer, with release 1.1's cells fixed, spreads the patch with its chains kept
   together: +0.11 ns after buffering and setup repair, against -0.52 ns for the greedy spread (trial Q). The stage
-  now spreads with it; buffering the new nets before routing is not in the stage yet. The final stages, GDS and
-  sign-off have not run on a routed patch since trial A, and the clean `make signoff` of a release 1.2 commit has
-  not been run.
+  now spreads with it. Its run in `build/noumea_eco` (run R) routed the patch with 0 violations in five passes and
+  no antenna left, and the func repair round went from -7.18 ns on the extracted routes to +0.11 ns setup and +0.10
+  ns hold on its own estimates, before routing its changes. The rest of the final stages, the GDS and the ECO's
+  sign-off had not ended when this was written, and the clean `make signoff` of a release 1.2 commit has not been
+  run.
 
 ### Releases
 
