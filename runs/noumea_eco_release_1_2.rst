@@ -345,9 +345,21 @@ resizer's 217 buffers in 83 nets, 5 and 15 cells resized) it reported::
 
 These two figures are the round's own, on its estimates for the nets that
 it changed, before it routes them; the greedy spread's round reported -8.33
-and 0.10 at the same point. The rest of ``make eco-final`` (the round's
-detailed route, extraction, release 1.1's shift round and final stage),
-the GDS and the ECO's sign-off had not ended when this record was written.
+and 0.10 at the same point. The rest of ``make eco-final`` then ended (exit 0):
+the round's detailed route of its changes ended at 0 violations, release
+1.1's shift round read +0.50 ns setup and +0.11 ns hold in shift mode on
+the extracted round-2 routes and rerouted 54 nets to 0 violations, and the
+final stage's report read::
+
+   worst slack max -0.34
+   worst slack min -2.32
+   tns max -1.04
+
+Those paths had not been read when this record was written: the hold
+figure equals the one that the func round read before its repairs, so it
+may be a check that the func round does not repair, and the setup miss
+came after the func round's own +0.11 ns estimate. The GDS and the ECO's
+sign-off have not run on this database.
 
 Trial O repaired the 51 antenna nets on trial N's saved database
 (``patch_routed.odb``, read in a new session) with diodes and routed again:

@@ -79,3 +79,4 @@ noumea_eco,release_1_2_trial_p_spread_patch_func_repair,eco_2,-8.33,,0.10,,,,85d
 noumea_eco,release_1_2_trial_q_greedy_spread_placement_estimate,patch,-7.59,-2012.24,0.43,,,,85de436 scratch (after repair_design and repair_timing at placement -0.52)
 noumea_eco,release_1_2_trial_q_global_placer_spread_placement_estimate,patch,-5.74,-1257.65,0.15,,,,85de436 scratch (after repair_design and repair_timing at placement +0.11)
 noumea_eco,release_1_2_run_r_global_placer_patch,eco_1,-7.18,-1746.47,-2.32,0,0,,071a355 build/noumea_eco (func repair round's own estimate after repair +0.11 setup +0.10 hold)
+noumea_eco,release_1_2_run_r_global_placer_patch_final,final,-0.34,-1.04,-2.32,,,,2d9a063 build/noumea_eco (final stage's report; paths not read)

@@ -80,9 +80,9 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
   together: +0.11 ns after buffering and setup repair, against -0.52 ns for the greedy spread (trial Q). The stage
   now spreads with it. Its run in `build/noumea_eco` (run R) routed the patch with 0 violations in five passes and
   no antenna left, and the func repair round went from -7.18 ns on the extracted routes to +0.11 ns setup and +0.10
-  ns hold on its own estimates, before routing its changes. The rest of the final stages, the GDS and the ECO's
-  sign-off had not ended when this was written, and the clean `make signoff` of a release 1.2 commit has not been
-  run.
+  ns hold on its own estimates, before routing its changes. The final stage's report then read -0.34 ns setup and -2.32 ns
+  hold (paths not yet read). The GDS and the ECO's sign-off have not run on this database, and the clean
+  `make signoff` of a release 1.2 commit has not been run.
 
 ### Releases
 
