@@ -26,12 +26,23 @@ read_liberty -corner fast $sram_root/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p
 read_liberty -corner fast $bank_views/model_bank_fast_1p32V_m40C.lib
 
 # Take the patched database
-set eco_input eco_1
-set eco_output eco_2
-set round func
+# The stage runs two func rounds. The first repairs the routed patch, whose
+# new nets it times on their extracted routes; the nets that its own repairs
+# touch are timed on estimates until routed. On run R, with wire-load
+# estimates (EST-0027), it reported +0.11 ns of setup, and its routed result
+# read -0.34 ns at slow: 2x and 1x fanout buffers that its repair_design had
+# put on nets of 0.11 pF, and a nand3_1 (the library's only size) driving
+# seven loads with 1.26 ns of delay. The second round repairs the first
+# round's routed result on its extracted routes, and may buffer.
+set eco_input [expr {[info exists ::env(ECO_REPAIR_INPUT)] ? $::env(ECO_REPAIR_INPUT) : "eco_1"}]
+set eco_output [expr {[info exists ::env(ECO_REPAIR_OUTPUT)] ? $::env(ECO_REPAIR_OUTPUT) : "eco_2"}]
+set round [expr {[info exists ::env(ECO_REPAIR_ROUND)] ? $::env(ECO_REPAIR_ROUND) : "func"}]
+if {$round ni {func func2}} {
+  error "eco: repair round $round is neither func nor func2"
+}
 set mode func
 set ::env(SIGNOFF_MODE) func
-puts "eco: func repair of the patch from $build/$eco_input.odb"
+puts "eco: $round repair of the patch from $build/$eco_input.odb"
 read_db $build/$eco_input.odb
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -45,6 +56,16 @@ set block [ord::get_db_block]
 # Read the routed wires' parasitics, each corner its own
 read_spef -corner slow $build/${eco_input}_slow.spef
 read_spef -corner fast $build/${eco_input}_fast.spef
+
+# Estimate each net that a repair changes from its placement
+# Without a source of estimates the resizer times a changed net on a
+# wire-load model (EST-0027), with no wire: run R's first round read
+# +0.11 ns after its repairs, and -0.34 ns once they were routed.
+# estimate_parasitics -placement ahead of read_spef stopped repair_design
+# with EST-0104 (inconsistent parasitics state). Naming placement as the
+# source keeps the routes' parasitics on every net that is not changed, and
+# times a changed one on its Steiner tree with the layers' RC.
+est::set_parasitics_src placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -283,15 +304,35 @@ mend_electrical $block $build $round
 # buffered and split the long weak nets that the upsizing could not mend.
 repair_design -slew_margin 10 -cap_margin 10
 
+# Leave clk_res out of the setup repair
+# The divided clk_res carries the slow corner's latency at fast, and the
+# fast one's at slow, in a session with both corners. Its output ports then
+# read +0.11 ns of setup here where slow alone reads +5.13 ns (trial T),
+# and a third round (trial V) stopped on them with RSZ-0074 while it
+# rebuffered res_data_out. Their paths are release 1.1's, which the ECO
+# does not change, so the repair leaves them out, for setup as for hold
+# below. This holds in this session only: the SDC is not changed.
+if {$mode eq "func"} {
+  set_false_path -setup -to [get_clocks {clk_res clk_res_pin}]
+  set_false_path -setup -from [get_clocks {clk_res clk_res_pin}]
+}
+
 # Repair setup by sizing and pin swaps
 # Buffer removal stays off, since it takes out hold delay cells.
-# The nets that a repair touches are timed on wire-load estimates until they
-# are routed again (EST-0027), which read four pin swaps 0.14 ns better than
-# their routes gave on the release run. The 0.3 ns margin makes the repair go
-# past that.
-if {$mode eq "func"} {
+# The nets that a repair touches are timed on placement estimates until they
+# are routed again. On wire-load estimates (EST-0027), four pin swaps read
+# 0.14 ns better than their routes gave on the release run. The 0.3 ns margin
+# makes the repair go past that.
+# The second round may also buffer, since it times the nets that it changes
+# on placement estimates, and it aims at 0.5 ns: on the first round's routed
+# result of run R (trial T), a second round at 0.3 ns ended at +0.26 ns once
+# routed, short of release 1.1's +0.273 ns at slow. With both rounds as they
+# stand (trial W), the second round's routed result read +0.38 ns at slow.
+if {$round eq "func"} {
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal -skip_buffering \
     -skip_gate_cloning
+} else {
+  repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
 }
 
 # Repair hold with the result link aside
