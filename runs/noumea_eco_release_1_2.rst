@@ -211,15 +211,15 @@ The global route of the patch's nets then took 14 to 25 s without overflow,
 but the detailed router converged slowly. Its violations after each pass,
 on the same placement:
 
-=====  ======================================  =====  =====  =====  =====  =====  =====
-trial  nets routed                             0      1      2      3      4      5
-=====  ======================================  =====  =====  =====  =====  =====  =====
-G      5,681 (the patch's)                     29,305 12,599 12,038 5,199  3,875  3,434
-H      7,512 (and release nets within 0.3 um   25,480 9,451  8,267  --     --     --
+=====  ======================================  ======  ======  ======  ======  ======  ======
+trial  nets routed                             0       1       2       3       4       5
+=====  ======================================  ======  ======  ======  ======  ======  ======
+G      5,681 (the patch's)                     29,305  12,599  12,038  5,199   3,875   3,434
+H      7,512 (and release nets within 0.3 um   25,480  9,451   8,267   --      --      --
        of a new pin on Metal1 and Metal2)
-I      8,836 (and release nets on Metal1 to    26,057 10,401 9,531  ...
+I      8,836 (and release nets on Metal1 to    26,057  10,401  9,531   ...
        Metal3 over a new cell)
-=====  ======================================  =====  =====  =====  =====  =====  =====
+=====  ======================================  ======  ======  ======  ======  ======  ======
 
 Release 1.1's routing stage, which routed every net, went from 14,270 to
 2,040, 1,596, 25 and 0. G took 4 to 11 minutes a pass. H was stopped after
@@ -368,12 +368,207 @@ the same round in the session that had routed, had not ended. The
 antenna check then found 2 nets still over the ratio; a further round was
 not run.
 
+Timing of the routed patch
+--------------------------
+
+Run R's final database was then timed by sign-off
+(``signoff run signoff/noumea_eco.toml --only timing``)::
+
+   fail setup/func/slow_1p08V_125C: -0.34105 ns (at least 0), u_core.u_drift.recover_window[0]$_DFFE_PN0P_/Q to u_core.u_drift.staged_window_sum[12]$_DFFE_PN0P_/D; 5 of 10395 endpoints miss, by 1.041 ns in all
+   figures: period_ns=11.111 setup_slack_ns=-0.34105 hold_slack_ns=0.10332 ...
+
+Hold passes at +0.103 ns. The final stage's -2.32 ns is a removal check
+into ``u_res_reset.stage2``, whose clk_res arrives 4.60 ns late at fast: in
+a session with both corners the divided clock carries the slow corner's
+latency. The same report on release 1.1's final database reads -2.32 ns
+too.
+
+The setup path runs through 45 gates of new logic. Among them are 1x and 2x
+fanout buffers that the round's ``repair_design`` had put on nets of
+0.11 pF (0.63 to 0.65 ns each), and a nand3_1 (the library's only size)
+that drives seven loads in 1.26 ns. The round had timed those nets on
+wire-load models: with no source of estimates, the resizer drops a changed
+net's parasitics to a wire-load model (EST-0027), and its +0.11 ns came
+from there. ``estimate_parasitics -placement`` ahead of ``read_spef``
+stopped ``repair_design`` with EST-0104 (inconsistent parasitics state).
+``est::set_parasitics_src placement`` after ``read_spef`` keeps the routes'
+parasitics and times a changed net on its Steiner tree.
+
+The trials below ran ``repair.tcl`` by hand in scratch folders, each on the
+database named; "slow alone" is a session with the slow corner only, as
+sign-off times, on the round's extracted routes.
+
+=====  ==========================================  ==============  ==============
+trial  what ran                                    round's own     routed, slow
+                                                   estimate (ns)   alone (ns)
+=====  ==========================================  ==============  ==============
+T      a second round, margin 0.3, on run R's      +0.11           +0.26
+       first round
+U      the same, with a path report before         +0.48 (the      --
+       routing                                     worst drift
+                                                   path)
+S      ``make eco-final`` with both rounds (0.3,   -0.75, then     -0.29, then
+       then 0.5 in the second), run in             +0.11           +0.25; final
+       ``build/noumea_eco``                                        +0.24
+V      a third round on run S's second             +0.54           +0.19
+W      both rounds, with clk_res left out of       -0.65, then     -0.53, then
+       the setup repair                            +0.48           +0.38; final
+                                                                   +0.38
+=====  ==========================================  ==============  ==============
+
+In T and S the round's own figure is +0.11 ns: that is not the drift logic
+but the res_data output ports. With both corners loaded, clk_res's latency
+mixes them, and those ports read +0.11 ns where slow alone reads +5.13 ns.
+In V a third round chased them and stopped with RSZ-0074 while it
+rebuffered ``res_data_out``. Left out of the repair (in the session only,
+as hold already was), it then resized one cell and swapped three pins:
++0.54 ns on its estimate, +0.19 ns routed. The upsizing of ``fanout23440``
+from 2x to 4x doubled its driver's load (a nand2_1 from 0.16 to 0.34 ns).
+The drift cone is a wall of paths of about equal depth, and an estimate
+that picks another path than the routes do misses by 0.2 to 0.3 ns. A
+third round is therefore not in the stage.
+
+Trial W is the committed stage (commit e0fc4a5): the first round on
+placement estimates without buffering, the second with buffering at a
+0.5 ns margin, and clk_res left out of both setup repairs. After release
+1.1's shift round and the final stage, slow alone read +0.38 ns at
+``staged_window_sum[12]``, above release 1.1's +0.273 ns.
+
+Run X: the committed stage in ``build/noumea_eco``
+--------------------------------------------------
+
+``make eco-final`` and ``make eco-gds`` then ran at commit e0fc4a5 on run
+R's patch (``eco_1.odb``; the patch stage was not run again, since its
+inputs had not changed). The func rounds read::
+
+   eco: func repair of the patch from build/noumea_eco/eco_1.odb
+   worst slack max -7.18
+   eco: 12 buffers and inverters upsized to 16x
+   eco: 93 nets over an electrical limit mended
+   [INFO RSZ-0038] Inserted 217 buffers in 83 nets.
+   [INFO RSZ-0051] Resized 39 instances: 39 up, 0 up match, 0 down, 0 VT
+   eco: 11 resized release 1.1 cells keep their size in place, 16 take their old size back
+   worst slack max -0.65
+   eco: 767 nets to reroute
+   eco: func2 repair of the patch from build/noumea_eco/eco_1r.odb
+   worst slack max -0.53
+   [INFO RSZ-0040] Inserted 11 buffers.
+   [INFO RSZ-0051] Resized 8 instances: 8 up, 0 up match, 0 down, 0 VT
+   eco: 3 resized release 1.1 cells keep their size in place, 1 take their old size back
+   worst slack max 0.48
+   eco: 76 nets to reroute
+
+(the first round also relieved 147 release 1.1 outputs with a new 16x
+buffer, the second 8). Each round's route ended at 0 violations; the first
+round's antenna check found 7 nets, which one round of diodes mended.
+Release 1.1's shift round then read +0.50 / +0.11 ns in shift mode, added
+44 buffers in 7 nets and rerouted 48 nets to 0 violations. The final DEF is
+byte-identical to trial W's.
+
+The own checks on the ECO database, each through its ``make`` target:
+``eco-check-frozen-except`` (the except list names the 1,708 removed
+cells), ``eco-check-frozen-except-test``, ``eco-check-ir-sources`` (0
+failures), ``eco-check-tm2-spacing`` (0 failures), ``eco-check-scan``
+(four chains of 1,633, 1,587, 1,492 and 1,492 flops, 22 off the chains by
+design, 0 failures), ``eco-scan-shift``, ``eco-four-state`` and
+``eco-handoff`` (24 views, manifest written; the working tree then had the
+uncommitted record, so the manifest says so) all ended with exit 0.
+``eco-check-clock-tree`` (0 failures in all nine corner and mode views;
+``clk_core`` register skew 0.487 / 0.334 / 0.275 ns at slow / typical /
+fast against at most 0.500, bank clock pins 2.533 to 2.682 ns at slow, a
+spread of 0.149 ns against at most 0.250), ``eco-flat-timing`` (0
+failures; setup +0.465 ns at slow in func and bist, at
+``u_drift.staged_window_sum[12]``; hold +0.092 ns at fast in every mode, at
+``u_update.residual_lanes[4]/SCD``) and ``chip-check-straps`` on the ECO
+sign-off's views (0 failures; the worst Metal1 strap carries 0.363 mA/um of
+1.0) also ended with exit 0. The register skew at slow grew from release
+1.1's 0.370 ns to 0.487 ns, 13 ps under its limit: the earliest register
+(``u_sensor`` pointer synchroniser) is 68 ps earlier and the latest
+(``u_update.residual_lanes[32]``) 48 ps later than in release 1.1. The
+cause has not been read yet.
+
+Sign-off of run X (``make eco-signoff-run``, that is ``signoff run
+signoff/noumea_eco.toml -j 8 --record``, into
+``build/signoff/noumea_eco_full``)::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  placement    3 of 3 items passed, 198 s
+   PASS  antenna      1 of 1 items passed, 218 s
+   PASS  equiv        6 of 6 items passed, 226 s
+   PASS  grid         11 of 11 items passed, 267 s
+   PASS  parasitics   3 of 3 items passed, 300 s
+   PASS  electrical   28 of 28 items passed, 304 s
+   PASS  slack        60 of 60 items passed, 312 s
+   PASS  coverage     3 of 3 items passed, 324 s
+   PASS  corners      15 of 15 items passed, 334 s
+   PASS  crossings    13 of 13 items passed, 346 s
+   PASS  frozen       6 of 6 items passed, 351 s
+   PASS  bench        17 of 17 items passed, 383 s
+   PASS  macros       11 of 11 items passed, 482 s
+   PASS  exceptions   3 of 3 items passed, 501 s
+   PASS  clocks       27 of 27 items passed, 501 s
+   PASS  constrained  26 of 26 items passed, 501 s
+   PASS  sdc          34 of 34 items passed, 502 s
+   PASS  routing      5 of 5 items passed, 672 s
+   PASS  power        5 of 5 items passed, 1002 s
+   PASS  gatesim      24 of 24 items passed, 1053 s
+   PASS  ir           2 of 2 items passed, 1140 s
+   PASS  rtl          6 of 6 items passed, 1202 s
+   PASS  mutants      2 of 2 items passed, 2016 s
+   PASS  lvs          26 of 26 items passed, 2345 s
+   PASS  drc          3 of 3 items passed, 6628 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        7 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN noumea_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+
 Figures
 -------
 
-Trial A against release 1.1 (release 1.1 from its clean run, sign-off
-``build/signoff/noumea_full``). Trial A's timing leaves 4,282 nets without
-parasitics, so its slacks are not sign-off figures.
+Run X against release 1.1 (release 1.1 from its clean run at commit
+8a65215, sign-off ``build/signoff/noumea_full``; run X from the sign-off
+above and the own checks named).
+
+=============================================  ==============  ==================
+figure                                         release 1.1     run X (ECO)
+=============================================  ==============  ==================
+setup at slow, func and bist (ns)              +0.273          +0.381
+setup at slow, shift (ns)                      +0.501          +0.501
+hold at fast / typical / slow, worst mode      +0.103 /        +0.103 /
+(ns)                                           +0.206 /        +0.206 /
+                                               +0.330          +0.356
+cells added / removed / resized / moved        --              5,550 / 1,708 /
+                                                               14 / 0
+nets rerouted                                  --              11,018
+scan chains (flops)                            1,629, 1,352,   1,633, 1,587,
+                                               1,492, 1,492    1,492, 1,492
+static IR drop, VDD / VSS                      1.36% / 1.19%   1.37% / 1.21%
+cell area (um2)                                674,654         729,398
+power at typical, bench workload (mW)          209.6           211.9
+own flat timing, setup / hold (ns)             +0.005 /        +0.465 /
+                                               +0.090          +0.092
+clock-tree check, register skew                0.370 / 0.302   0.487 / 0.334 /
+at slow / typical / fast (ns)                  / 0.258         0.275
+=============================================  ==============  ==================
+
+The cells figures are sign-off's frozen check. The goals are cells_moved 0
+(met), cells_added at most 5,650 (met) and nets_rerouted at most 10,000,
+which run X misses at 11,018: the stage frees 8,242 nets for the patch and
+767, 76 and 48 in its three rounds, and the detailed router reroutes
+neighbours of those nets too. That miss stands in ``signoff/pending``.
+Setup at slow is no longer release 1.1's bank 9 read path into
+``u_update``, which the func rounds repaired too, since they work on every
+endpoint under their margin: a session with the slow corner alone on each
+final database read +0.27 ns on it for release 1.1 and +0.98 ns for run X.
+The worst path is now ``staged_window_sum[12]`` in the new logic.
+
+Earlier: trial A against release 1.1. Trial A's timing left 4,282 nets
+without parasitics, so its slacks are not sign-off figures.
 
 =============================================  ==============  ==================
 figure                                         release 1.1     trial A
@@ -382,12 +577,9 @@ setup at slow, func and bist (ns)              +0.273          +0.238
 hold at fast, worst mode (ns)                  +0.103          +0.101
 cells added / removed / resized / moved        --              4,681 / 823 / 15 / 11
 nets rerouted                                  --              2,234
-scan chains (flops)                            1,629, 1,352,   1,633, 1,587,
-                                               1,492, 1,492    1,492, 1,492
-IR drop, power, own flat timing, clock-tree    see release     not run: the
-check                                          1.1's record    database is not final
 =============================================  ==============  ==================
 
-The cells figures are sign-off's frozen check of trial A
-(``signoff run --only frozen,structure,goals``). The goals' targets are
-cells_moved 0, cells_added at most 5,000 and nets_rerouted at most 4,838.
+Trial A's cells figures are sign-off's frozen check of trial A
+(``signoff run --only frozen,structure,goals``), against the goals of that
+time: cells_moved 0, cells_added at most 5,000 and nets_rerouted at most
+4,838.

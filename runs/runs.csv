@@ -80,3 +80,8 @@ noumea_eco,release_1_2_trial_q_greedy_spread_placement_estimate,patch,-7.59,-201
 noumea_eco,release_1_2_trial_q_global_placer_spread_placement_estimate,patch,-5.74,-1257.65,0.15,,,,85de436 scratch (after repair_design and repair_timing at placement +0.11)
 noumea_eco,release_1_2_run_r_global_placer_patch,eco_1,-7.18,-1746.47,-2.32,0,0,,071a355 build/noumea_eco (func repair round's own estimate after repair +0.11 setup +0.10 hold)
 noumea_eco,release_1_2_run_r_global_placer_patch_final,final,-0.34,-1.04,-2.32,,,,2d9a063 build/noumea_eco (final stage's report; paths not read)
+noumea_eco,release_1_2_run_r_signoff_timing,final,-0.341,-1.041,0.103,,,,d304a59 build/noumea_eco (signoff --only timing; func and bist at slow; 5 endpoints)
+noumea_eco,release_1_2_trial_t_second_round_on_run_r,eco_2,0.26,0.00,,,,,e0fc4a5 scratch (slow alone on the routed second round)
+noumea_eco,release_1_2_run_s_two_rounds,final,0.24,0.00,,,,,e0fc4a5 build/noumea_eco (slow alone on the final database; before clk_res was left out of the setup repair)
+noumea_eco,release_1_2_trial_v_third_round_on_run_s,eco_3,0.19,0.00,,,,,e0fc4a5 scratch (third round not taken)
+noumea_eco,release_1_2_trial_w_committed_repair,final,0.38,0.00,,,,,e0fc4a5 scratch (slow alone on the final database)

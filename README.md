@@ -64,25 +64,25 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
 - The patched copy's bench passes all 12 runs, the new drift_recovery run included, in 39.4 s of simulation; the
   frozen chip fails that run. Coverage and mutants pass on the patched design. CI runs the patched copy's model
   cases and bench.
-- No ECO database is signed off. The first complete pass (trial A) passed 19 of sign-off's checks, slack among
-  them, but left 4,282 of the patch's nets unrouted and 7 registers that synthesis had recoded or folded to
-  constants with release 1.1's logic, and 11 of release 1.1's buffers moved. The registers and the buffers are
-  mended in the scripts. Each miss stands in `signoff/pending`.
-- Why the patch did not route is found (record, section Why the patch did not route): the database keeps the
-  routing stage's layer adjustments, which on top of the release's detailed routes left the patch's region no
-  capacity, and the patch sat in one clump at over 80% of its rows. The stage now spreads the new cells to 60% of
-  their rows, frees the release's wires over them, and routes the patch in a session of its own at 0.4 on Metal2
-  and 0.3 on Metal3. In trials L and N the patch's 8,836 nets then routed globally without overflow and in detail
-  with 0 violations after 13 passes. The antenna round after it did not end clean in trial L (two shorts with VSS),
-  and the spread patch misses timing: the func repair round on its extracted routes (trial P) went from -20.83 to
-  -8.33 ns at slow, where trial A's clump read +0.238 ns (record, section Timing of the spread patch). On
-  placement estimates the global placer, with release 1.1's cells fixed, spreads the patch with its chains kept
-  together: +0.11 ns after buffering and setup repair, against -0.52 ns for the greedy spread (trial Q). The stage
-  now spreads with it. Its run in `build/noumea_eco` (run R) routed the patch with 0 violations in five passes and
-  no antenna left, and the func repair round went from -7.18 ns on the extracted routes to +0.11 ns setup and +0.10
-  ns hold on its own estimates, before routing its changes. The final stage's report then read -0.34 ns setup and -2.32 ns
-  hold (paths not yet read). The GDS and the ECO's sign-off have not run on this database, and the clean
-  `make signoff` of a release 1.2 commit has not been run.
+- The ECO database of run X (`make eco-final` and `make eco-gds` at commit e0fc4a5, in `build/noumea_eco`):
+  its sign-off (`make eco-signoff-run`) ends `SIGNOFF OPEN noumea_eco (not signed off): 30 passed; open:
+  goals`: DRC, LVS, equiv, rtl, gatesim, mutants, bench and the rest pass. Setup at slow is +0.381 ns in func and bist (release 1.1: +0.273 ns) and +0.501 ns in shift;
+  hold is +0.103 ns at fast, every mode. The patch adds 5,550 cells and removes 1,708, resizes 14 release 1.1 cells
+  in place and moves none; it reroutes 11,018 nets, over its goal of 10,000, which stands in `signoff/pending`.
+  The own checks on the ECO database passed: frozen except list, IR sources, TopMetal2 spacing, scan trace (chains
+  of 1,633, 1,587, 1,492 and 1,492 flops), scan shift, four-state, hand-off,
+  clock tree (`clk_core` register skew 0.487 ns at slow against at most 0.500; release 1.1: 0.370 ns), flat timing
+  (+0.465 ns setup at slow, +0.092 ns hold at fast) and straps. Before and after table:
+  record, section Figures.
+- On the way (record, sections Why the patch did not route, Timing of the routed patch): the database kept the
+  routing stage's layer adjustments, which with the release's routes left the patch's region no capacity; the
+  stage now spreads the new cells with the global placer, frees the release's wires over them and routes them at
+  0.4 on Metal2 and 0.3 on Metal3. Its first func repair timed its own changes on wire-load models and read
+  +0.11 ns where its routes gave -0.34 ns (run R); it now times them on placement estimates, and a second round on
+  the first one's extracted routes brings setup to +0.38 ns.
+- Part of release 1.2 is not done: the clean `make signoff` of a release 1.2 commit (all three levels and every
+  own step from an empty build), the release run of the ECO level, and the hand-off from that run. Release 1.2 is
+  therefore not released.
 
 ### Releases
 
