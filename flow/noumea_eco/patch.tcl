@@ -829,93 +829,18 @@ dict for {name pins} $after {
   }
 }
 
-# Free the new cells' sites
-# The new cells sit in sites that the release's routes cross. A net whose
-# detailed route has no guide cannot be moved by the detailed router, so
-# release 1.1's wires over the new cells blocked them: the first detailed
-# route of the spread patch, which kept every such wire, stood at 12,038
-# violations after its third pass, and one that freed only the wires within
-# 0.3 um of a new pin on Metal1 and Metal2 (1,831 nets) at 8,267. Each
-# signal net with a shape on Metal1 to Metal3, or a via from them, over a
-# new cell loses its wires here and is routed again with the patch's nets.
-# Clock nets keep theirs.
-set pin_layers {Metal1 Metal2 Metal3}
-set cell_bin 10000
-set new_boxes [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  for {set i [expr {$x0 / $cell_bin}]} {$i <= $x1 / $cell_bin} {incr i} {
-    for {set j [expr {$y0 / $cell_bin}]} {$j <= $y1 / $cell_bin} {incr j} {
-      dict lappend new_boxes "$i,$j" [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
-proc over_new_cell {x0 y0 x1 y1} {
-  global new_boxes cell_bin
-  for {set i [expr {$x0 / $cell_bin}]} {$i <= $x1 / $cell_bin} {incr i} {
-    for {set j [expr {$y0 / $cell_bin}]} {$j <= $y1 / $cell_bin} {incr j} {
-      if {![dict exists $new_boxes "$i,$j"]} {
-        continue
-      }
-      foreach entry [dict get $new_boxes "$i,$j"] {
-        lassign $entry bx0 by0 bx1 by1
-        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set freed 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match clknet_* [$net getName]]} {
-    continue
-  }
-  set over 0
-  $path_iterator begin $wire
-  while {!$over && [$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {$layer ni $pin_layers} {
-        continue
-      }
-      set box [$shape getBox]
-      if {[over_new_cell [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-        set over 1
-        break
-      }
-    }
-  }
-  if {$over} {
-    odb::dbWire_destroy $wire
-    puts $stream [$net getName]
-    incr freed
-  }
-}
+# Release 1.1's other wires stay
+# Its routes over the new cells stay as they are: the detailed router finds
+# the new pins between them and moves what it must. An earlier form of this
+# stage also took the wires off every release net with a shape on Metal1 to
+# Metal3 over a new cell (2,564 nets in run X), from trials that routed the
+# patch with the routing stage's layer adjustments, where freeing them
+# lowered the first passes by a fifth and no more. With the adjustments of
+# patch_route.tcl the patch routes clean without them (trial Y3: 0
+# violations after its fifth pass), and those nets were a quarter of the
+# ECO's rerouted nets. See the record, section Nets rerouted.
 close $stream
-puts "patch: $touched nets to route, and $freed nets of release 1.1 whose wires crossed a new cell, listed in $build/patch_nets.txt"
-set touched [expr {$touched + $freed}]
+puts "patch: $touched nets to route, listed in $build/patch_nets.txt"
 
 # Count the change
 set added 0
