@@ -6,6 +6,13 @@ set start $::env(ECO_START)
 set patch_file $::env(ECO_PATCH)
 set_thread_count 8
 set fanout_limit 8
+# A new leaf buffer may take a parent net up to four loads over the limit.
+# With the limit alone, the nets near the patch were full, and run X hung
+# its new leaves on parents up to 1.2 mm away (the other leaves sit about
+# 60 um from theirs): those leaves came 0.1 ns late, and clk_core's register
+# skew at slow was 0.516 ns against the plan's 0.5. A further buffer input
+# on a net of eight costs a few picoseconds.
+set parent_limit 12
 
 # Read release 1.1's routed database and the patch
 read_db $start
@@ -339,9 +346,9 @@ foreach inst $locked {
 # other bits first. Each new flop takes the nearest of their leaf nets that
 # has room under the fanout limit and lies within 100 um. The others are
 # grouped by eight around a copy of the nearest sibling leaf's buffer, which
-# hangs on that leaf's parent net where it has room. Where no parent net of
-# the tree has room, a flop takes the nearest sibling leaf with room at any
-# distance.
+# hangs on that leaf's parent net where it has room under the parent limit.
+# Where no parent net of the tree has room, a flop takes the nearest sibling
+# leaf with room at any distance.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -393,16 +400,16 @@ proc drives_registers {inst} {
 # Find a net of the same tree that has room for another leaf
 # Where every sibling leaf's parent is full, the new leaf hangs on the
 # nearest net of the same tree, by the place of its driver, that drives
-# leaf buffers alone and has room under the fanout limit. It then sits at
+# leaf buffers alone and has room under the parent limit. It then sits at
 # the depth of the tree's other leaves, never below a leaf or on a trunk,
 # line or bank delay chain.
 proc free_parent {block leaf x y} {
-  global fanout_limit
+  global parent_limit
   set root [tree_root $leaf]
   set best ""
   set best_distance 1e18
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] - 1 >= $fanout_limit} {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] - 1 >= $parent_limit} {
       continue
     }
     set driver [net_driver $net]
@@ -492,7 +499,7 @@ while {[llength $waiting]} {
       set template $driver
     }
     set candidate [[$driver findITerm A] getNet]
-    if {[llength [$candidate getITerms]] - 1 >= $fanout_limit} {
+    if {[llength [$candidate getITerms]] - 1 >= $parent_limit} {
       continue
     }
     set distance [distance_to $driver $center_x $center_y]
