@@ -3,8 +3,13 @@
 # Pick the final netlist and SPEF of a level at one corner
 # Sign-off's extraction is used when it was made from the current final
 # database, since it carries the corner's own RC. Otherwise the flow's
-# final.spef stands in for every corner.
+# final.spef stands in for every corner. VIEWS_<LEVEL> (VIEWS_NOUMEA=noumea_eco,
+# say) takes the views of another build folder and its sign-off runs instead.
 proc level_parasitics {level corner} {
+  set key VIEWS_[string toupper $level]
+  if {[info exists ::env($key)]} {
+    set level $::env($key)
+  }
   set netlist build/$level/final.v
   set spef build/$level/final.spef
   if {![file exists build/$level/final.odb]} {

@@ -4,7 +4,13 @@
 # its database and views.
 
 ECO_STEP_MAKE = $(SIGNOFF_MAKE)
-ECO_VIEWS = CHIP_FINAL=$(ECO_BUILD)
+# The clock-tree and flat timing checks take the ECO's views as they take
+# release 1.1's: the netlist and each corner's extraction of the ECO's
+# sign-off run when it was made from the current final database, or else
+# the stage's final.spef at every corner. The four-state run takes the
+# netlist alone.
+ECO_VIEWS = VIEWS_NOUMEA=$(patsubst build/%,%,$(ECO_BUILD))
+ECO_NETLIST = CHIP_FINAL=$(ECO_BUILD)
 
 .PHONY: eco-model-check-test eco-cases-check-test eco-frozen-except eco-check-frozen-except eco-check-frozen-except-test eco-check-scan eco-scan-shift eco-check-clock-tree eco-check-tm2-spacing eco-flat-timing eco-four-state \
   eco-check-ir-sources eco-handoff eco-cases-check eco-model-check
@@ -26,7 +32,7 @@ eco-flat-timing:
 	$(ECO_STEP_MAKE) flat-timing $(ECO_VIEWS)
 
 eco-four-state:
-	$(ECO_STEP_MAKE) chip-four-state $(ECO_VIEWS)
+	$(ECO_STEP_MAKE) chip-four-state $(ECO_NETLIST)
 
 eco-check-ir-sources:
 	$(CHECKS_PYTHON) scripts/ir_sources.py $(ECO_BUILD)/final.def signoff/noumea_eco.toml --check
