@@ -11,7 +11,7 @@ set fanout_limit 8
 # its new leaves on parents up to 1.2 mm away (the other leaves sit about
 # 60 um from theirs): those leaves came 0.1 ns late, and clk_core's register
 # skew at slow was 0.516 ns against the plan's 0.5. A further buffer input
-# on a net of eight costs a few picoseconds.
+# (16 fF) on a net of eight costs a few picoseconds.
 set parent_limit 12
 
 # Read release 1.1's routed database and the patch
@@ -346,9 +346,9 @@ foreach inst $locked {
 # other bits first. Each new flop takes the nearest of their leaf nets that
 # has room under the fanout limit and lies within 100 um. The others are
 # grouped by eight around a copy of the nearest sibling leaf's buffer, which
-# hangs on that leaf's parent net where it has room under the parent limit.
-# Where no parent net of the tree has room, a flop takes the nearest sibling
-# leaf with room at any distance.
+# hangs on the nearest parent net of the tree with room under the parent
+# limit (free_parent). Where no parent net of the tree has room, a flop
+# takes the nearest sibling leaf with room at any distance.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -398,11 +398,12 @@ proc drives_registers {inst} {
 }
 
 # Find a net of the same tree that has room for another leaf
-# Where every sibling leaf's parent is full, the new leaf hangs on the
-# nearest net of the same tree, by the place of its driver, that drives
-# leaf buffers alone and has room under the parent limit. It then sits at
-# the depth of the tree's other leaves, never below a leaf or on a trunk,
-# line or bank delay chain.
+# The new leaf hangs on the nearest net of the same tree, by the place of
+# its driver, that drives leaf buffers alone and has room under the parent
+# limit. It then sits at the depth of the tree's other leaves, never below
+# a leaf or on a trunk, line or bank delay chain. Hanging it on the parent
+# of the nearest sibling leaf instead put new leaves up to 0.7 mm from
+# their parent's driver, since the new flops lie far from their siblings.
 proc free_parent {block leaf x y} {
   global parent_limit
   set root [tree_root $leaf]
@@ -488,33 +489,22 @@ while {[llength $waiting]} {
     set center_y [expr {$center_y + $flop_y / [llength $group]}]
   }
   set template ""
-  set parent ""
   set best_distance 1e18
   foreach net $leaves {
     set driver [net_driver $net]
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
       continue
     }
-    if {$template eq ""} {
-      set template $driver
-    }
-    set candidate [[$driver findITerm A] getNet]
-    if {[llength [$candidate getITerms]] - 1 >= $parent_limit} {
-      continue
-    }
     set distance [distance_to $driver $center_x $center_y]
     if {$distance < $best_distance} {
       set template $driver
-      set parent $candidate
       set best_distance $distance
     }
   }
   if {$template eq ""} {
     error "patch: no sibling leaf of [$first getName] has a buffer to copy"
   }
-  if {$parent eq ""} {
-    set parent [free_parent $block [lindex $leaves 0] $center_x $center_y]
-  }
+  set parent [free_parent $block [lindex $leaves 0] $center_x $center_y]
   if {$parent eq ""} {
     set far 0
     foreach flop $group {
