@@ -6,13 +6,15 @@ set start $::env(ECO_START)
 set patch_file $::env(ECO_PATCH)
 set_thread_count 8
 set fanout_limit 8
-# A new leaf buffer may take a parent net up to four loads over the limit.
+# A new leaf buffer may take a parent net up to two loads over the limit.
 # With the limit alone, the nets near the patch were full, and run X hung
 # its new leaves on parents up to 1.2 mm away (the other leaves sit about
 # 60 um from theirs): those leaves came 0.1 ns late, and clk_core's register
-# skew at slow was 0.516 ns against the plan's 0.5. A further buffer input
-# (16 fF) on a net of eight costs a few picoseconds.
-set parent_limit 12
+# skew at slow was 0.516 ns against the plan's 0.5. On the patch's own
+# extraction at slow, run X's latest register read 3.547 ns; with the leaf
+# buffers by their parents' drivers (below), a limit of 12 read 3.542 ns
+# and a limit of 10 3.513 ns (trials Pb and Pa), the earliest 3.059 ns.
+set parent_limit 10
 
 # Read release 1.1's routed database and the patch
 read_db $start
@@ -543,7 +545,14 @@ while {[llength $waiting]} {
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm X] connect $leaf
-  $buffer setLocation [expr {int($center_x)}] [expr {int($center_y)}]
+  # The buffer sits by its parent's driver, as the tree's other leaves sit
+  # by theirs, and drives the way to its flops itself: the parent net, which
+  # its other leaves share, stays short. Placed at its flops' centre, it
+  # stretched that net by up to 400 um a leaf, and the shared nets' extra
+  # wire made every leaf on them late (the latest register 83 ps later than
+  # run X's on the patch's own extraction).
+  lassign [[net_driver $parent] getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
   $buffer setPlacementStatus PLACED
   lappend new_cells $buffer
   foreach flop $group {
