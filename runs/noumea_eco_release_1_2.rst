@@ -481,11 +481,12 @@ failures; setup +0.465 ns at slow in func and bist, at
 ``u_drift.staged_window_sum[12]``; hold +0.092 ns at fast in every mode, at
 ``u_update.residual_lanes[4]/SCD``) and ``chip-check-straps`` on the ECO
 sign-off's views (0 failures; the worst Metal1 strap carries 0.363 mA/um of
-1.0) also ended with exit 0. The register skew at slow grew from release
-1.1's 0.370 ns to 0.487 ns, 13 ps under its limit: the earliest register
-(``u_sensor`` pointer synchroniser) is 68 ps earlier and the latest
-(``u_update.residual_lanes[32]``) 48 ps later than in release 1.1. The
-cause has not been read yet.
+1.0) also ended with exit 0. Those clock-tree and flat timing figures
+are not comparable with release 1.1's: the two checks read the stage's
+``final.spef``, the typical extraction, at every corner, where release
+1.1's read sign-off's extraction of each corner. Section The new leaves
+gives run X's figure with the ECO sign-off's slow extraction: 0.516 ns,
+over the limit.
 
 Sign-off of run X (``make eco-signoff-run``, that is ``signoff run
 signoff/noumea_eco.toml -j 8 --record``, into
@@ -527,6 +528,133 @@ signoff/noumea_eco.toml -j 8 --record``, into
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN noumea_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
 
+Nets rerouted
+-------------
+
+How run X's figure is made up. A comparison of the NETS sections of
+release 1.1's and run X's DEF (a scratch script, not committed) gives
+5,550 nets that are new, 1,708 that are gone (the outputs of the removed
+cells) and 3,760 release 1.1 nets whose wiring differs: 11,018 in all,
+sign-off's figure. The same comparison after each stage of run X:
+
+==========================  ======  =====  =======  =====================
+database                    new     gone   changed  in all
+==========================  ======  =====  =======  =====================
+patch, routed (eco_1)       5,024   1,708  3,487    10,219
+first func round (eco_1r)   5,481   1,708  3,742    10,931
+second func round (eco_2)   5,504   1,708  3,758    10,970
+final (after shift round)   5,550   1,708  3,760    11,018
+==========================  ======  =====  =======  =====================
+
+Of the 3,487 changed at eco_1, 3,041 were nets that the patch stage freed:
+the nets whose pins changed and 2,564 release nets with a wire on Metal1 to
+Metal3 over a new cell. The other 446 the detailed router moved while it
+mended violations beside them; 63 of them are clock nets. The estimate
+behind the goal (5,681 nets whose pins change, 3,155 crossing nets, rounds
+on top) left out the gone nets.
+
+The crossing nets were freed when the patch did not route with the
+routing stage's layer adjustments (section Why the patch did not route),
+and the record then found that they were not the main cause. Two trials
+on run X's inputs, scratch, with the committed layer adjustments:
+
+- trial Y2 freed only release nets with a Metal1 or Metal2 shape within
+  0.3 um of a new signal pin (1,584 nets): routed to 0 violations in
+  eleven minutes; 9,217 nets rerouted at eco_1.
+- trial Y3 freed none: routed to 0 violations after its fifth pass (11,289,
+  6,252, 6,377, 158, 0), then 342, 53, 31 and 0 around the antenna repair;
+  8,670 nets rerouted at eco_1, of them 1,284 release nets that the router
+  moved. Its final database, after the same rounds, reroutes 9,572 nets,
+  and a session with the slow corner alone reads +0.27 ns setup on it.
+
+The stage now frees none (commit 9f75ab2). Y2 was stopped once Y3 had
+routed.
+
+The new leaves
+--------------
+
+Release 1.1's own clock-tree and flat timing checks take sign-off's
+extraction of each corner; the ECO's took the stage's ``final.spef``, the
+typical extraction, at every corner. With the ECO sign-off's slow
+extraction (commit 356edd5), ``make eco-check-clock-tree`` on run X's
+database fails: ``clk_core``'s register skew at slow is 0.516 ns against
+the plan's 0.5 (3.055 to 3.571 ns). Release 1.1, through the same views,
+reads 0.370 ns (3.057 to 3.428 ns) with its own sign-off's extraction, and
+0.355 ns with its ``final.spef``. The typical and fast figures of run X in
+the Figures table are from the typical extraction. Run X's latest registers are new flops
+(``u_update.residual_lanes``, ``u_drift``) on new leaf buffers, and its
+patch stage had hung those leaves on parent nets up to 1.2 mm from the
+parents' drivers, where the tree's other leaves sit about 60 um from
+theirs: every parent net near the patch already had its eight leaves.
+
+Three forms of the leaf step, each a patch stage and its route (trial Z3
+at commit 0429045, in ``build/noumea_eco``, stopped in its first func
+round; trials Pa and Pb scratch, at four threads), timed at slow on the
+patch's own extraction by a scratch session that lists every ``clk_core``
+register clock pin (run X's routed patch reads 3.547 ns latest, 3.050 ns
+earliest). One more start, at commit 825a757 (the nearest sibling leaf's
+parent up to 12 loads, leaf at its flops' centre), was stopped after its
+patch stage, whose new leaves lay up to 0.7 mm from their parents' drivers.
+
+=====  ================================================  ===========
+trial  leaf step                                         latest (ns)
+=====  ================================================  ===========
+Z3     the nearest parent of the tree, up to 12 loads;   3.630
+       leaf at its flops' centre
+Pb     the nearest parent of the tree, up to 12 loads;   3.542
+       leaf by its parent's driver
+Pa     the same, up to 10 loads                          3.513
+=====  ================================================  ===========
+
+In Z3 the parents near the patch took four or five leaves each, every one
+up to 400 um away, and the extra wire on those shared nets made all their
+leaves late. With the leaf buffer by its parent's driver, the parent net
+stays short and the strong leaf buffer drives the way to its flops. The
+stage now takes Pa's form (commit d9c963c).
+
+Run Z4: the committed stage at commit d9c963c
+---------------------------------------------
+
+``make eco-final`` and ``make eco-gds`` at commit d9c963c, in
+``build/noumea_eco``. The patch stage frees no release net and puts the
+new leaves by their parents' drivers. Its route went 11,079, 6,246, 6,248,
+290 and 0 violations, then 385, 52, 42 and 0 around the antenna repair,
+as trial Pa's did. The func rounds read -7.31 then -0.60 ns (765 nets to
+reroute) and -0.30 then +0.51 ns (83 nets), each on its own estimates;
+the shift round added 41 buffers in 9 nets and rerouted 45 nets.
+
+``signoff run signoff/noumea_eco.toml --only frozen,goals,slack`` into
+``build/signoff/noumea_eco_z4`` (a partial run, not a sign-off)::
+
+   PASS  frozen       6 of 6 items passed, 61 s
+   PASS  slack        60 of 60 items passed, 82 s
+   OPEN  goals        3 of 7 items passed, 0 s
+
+The goals that it could judge passed: cells_added 5,555 (at most 5,650),
+cells_moved 0, nets_rerouted 9,600 (at most 10,000); the four open items
+are bench and die figures that a partial run does not measure. Cells
+removed 1,708, resized 9. Setup at slow +0.219 ns in func and bist, below
+release 1.1's +0.273 ns, its path not yet read; +0.505 ns in shift. Hold
++0.103 ns at fast, +0.206 ns typical, +0.329 ns slow.
+
+``make eco-check-clock-tree`` on it, with that run's extraction, fails:
+``clk_core`` register skew 0.559 ns at slow (3.061 to 3.620 ns, the latest
+``u_drift.total_sum[13]``), 0.386 ns at typical. On the patch's own
+extraction the same register read 3.513 ns at ``eco_1`` and 3.620 ns after
+the first func round. That round's detailed route moved 19 clock nets whose
+pins had not changed, and one of them, ``clknet_3_0_0_clknet_root_A0_regs``
+(a net of the tree's third level, over eight subtrees), went from release
+1.1's 736 um to 1,047 um: every register under it came about 0.1 ns later.
+Run X's stages moved clock nets the same way: 63 of its 102 changed
+clock nets were not among the nets that its patch stage freed. The detailed router reads a net
+whose wire is FIXED as fixed; the next form of the stage is to mark the
+wires of clock nets that it does not change FIXED for each of its routes,
+and to mark them ROUTED again after. That has not been tried.
+
+So no ECO database passes every check yet: run X misses nets_rerouted and
+its clock skew at slow, and run Z4 meets its goals but misses the clock
+skew by more, with setup at slow below release 1.1's.
+
 Figures
 -------
 
@@ -550,17 +678,18 @@ scan chains (flops)                            1,629, 1,352,   1,633, 1,587,
 static IR drop, VDD / VSS                      1.36% / 1.19%   1.37% / 1.21%
 cell area (um2)                                674,654         729,398
 power at typical, bench workload (mW)          209.6           211.9
-own flat timing, setup / hold (ns)             +0.005 /        +0.465 /
-                                               +0.090          +0.092
-clock-tree check, register skew                0.370 / 0.302   0.487 / 0.334 /
-at slow / typical / fast (ns)                  / 0.258         0.275
+own flat timing, setup / hold (ns),            +0.005 /        +0.465 /
+run X on the typical extraction                +0.090          +0.092
+clock-tree check, register skew                0.370 / 0.302   0.516 (fails) /
+at slow / typical / fast (ns)                  / 0.258         0.334 / 0.275
 =============================================  ==============  ==================
 
 The cells figures are sign-off's frozen check. The goals are cells_moved 0
 (met), cells_added at most 5,650 (met) and nets_rerouted at most 10,000,
 which run X misses at 11,018: the stage frees 8,242 nets for the patch and
 767, 76 and 48 in its three rounds, and the detailed router reroutes
-neighbours of those nets too. That miss stands in ``signoff/pending``.
+neighbours of those nets too. That miss stood in ``signoff/pending``; the
+stage of run Z4 meets the goal, and the row is gone.
 Setup at slow is no longer release 1.1's bank 9 read path into
 ``u_update``, which the func rounds repaired too, since they work on every
 endpoint under their margin: a session with the slow corner alone on each

@@ -85,3 +85,7 @@ noumea_eco,release_1_2_trial_t_second_round_on_run_r,eco_2,0.26,0.00,,,,,e0fc4a5
 noumea_eco,release_1_2_run_s_two_rounds,final,0.24,0.00,,,,,e0fc4a5 build/noumea_eco (slow alone on the final database; before clk_res was left out of the setup repair)
 noumea_eco,release_1_2_trial_v_third_round_on_run_s,eco_3,0.19,0.00,,,,,e0fc4a5 scratch (third round not taken)
 noumea_eco,release_1_2_trial_w_committed_repair,final,0.38,0.00,,,,,e0fc4a5 scratch (slow alone on the final database)
+noumea_eco,release_1_2_trial_y3_no_freed_nets,final,0.27,0.00,,,,,9f75ab2 scratch (slow alone on the final database; 9572 nets rerouted)
+noumea_eco,release_1_2_trial_pa_leaf_by_parent_limit_10,eco_1,,,,,0,,d9c963c scratch (latest clk_core register 3.513 ns at slow on the patch's extraction)
+noumea_eco,release_1_2_trial_pb_leaf_by_parent_limit_12,eco_1,,,,,0,,0429045 with the leaf by its parent's driver; scratch (latest clk_core register 3.542 ns at slow on the patch's extraction)
+noumea_eco,release_1_2_run_z4_signoff_slack,final,0.219,0.000,0.103,,,,d9c963c build/noumea_eco (signoff --only frozen,goals,slack; nets_rerouted 9600; clock-tree check fails 0.559 ns skew at slow)

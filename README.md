@@ -64,22 +64,26 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
 - The patched copy's bench passes all 12 runs, the new drift_recovery run included, in 39.4 s of simulation; the
   frozen chip fails that run. Coverage and mutants pass on the patched design. CI runs the patched copy's model
   cases and bench.
-- The ECO database of run X (`make eco-final` and `make eco-gds` at commit e0fc4a5, in `build/noumea_eco`):
-  its sign-off (`make eco-signoff-run`) ends `SIGNOFF OPEN noumea_eco (not signed off): 30 passed; open:
-  goals`: DRC, LVS, equiv, rtl, gatesim, mutants, bench and the rest pass. Setup at slow is +0.381 ns in func and bist (release 1.1: +0.273 ns) and +0.501 ns in shift;
-  hold is +0.103 ns at fast, every mode. The patch adds 5,550 cells and removes 1,708, resizes 14 release 1.1 cells
-  in place and moves none; it reroutes 11,018 nets, over its goal of 10,000, which stands in `signoff/pending`.
-  The own checks on the ECO database passed: frozen except list, IR sources, TopMetal2 spacing, scan trace (chains
-  of 1,633, 1,587, 1,492 and 1,492 flops), scan shift, four-state, hand-off,
-  clock tree (`clk_core` register skew 0.487 ns at slow against at most 0.500; release 1.1: 0.370 ns), flat timing
-  (+0.465 ns setup at slow, +0.092 ns hold at fast) and straps. Before and after table:
-  record, section Figures.
+- No ECO database passes every check yet. Run X (`make eco-final` and `make eco-gds` at commit e0fc4a5): its
+  sign-off (`make eco-signoff-run`) ends `SIGNOFF OPEN noumea_eco (not signed off): 30 passed; open: goals`
+  (DRC, LVS, equiv, rtl, gatesim, mutants, bench and the rest pass); setup at slow +0.381 ns in func and bist
+  (release 1.1: +0.273 ns), hold +0.103 ns at fast; 5,550 cells added, 1,708 removed, 14 resized, none moved;
+  11,018 nets rerouted against the goal of at most 10,000. Its own checks passed as then run, but the clock-tree
+  and flat timing checks read the typical extraction at every corner; with the ECO sign-off's slow extraction
+  (the views release 1.1's checks use, commit 356edd5) `make eco-check-clock-tree` fails: `clk_core` register
+  skew 0.516 ns against at most 0.500 (release 1.1: 0.370 ns). Before and after table: record, section Figures.
+- The committed stage (commit d9c963c, run Z4, now in `build/noumea_eco`) frees no release net for the patch and
+  puts each new leaf buffer by its parent's driver (record, sections Nets rerouted, The new leaves, Run Z4). A
+  partial sign-off (`--only frozen,goals,slack`) reads nets_rerouted 9,600, cells_added 5,555, cells_moved 0,
+  setup at slow +0.219 ns (below release 1.1's, path not read), hold +0.103 ns. It has not had a full sign-off.
+  Its clock-tree check fails at 0.559 ns at slow: the first func round's detailed route moved 19 clock nets whose
+  pins had not changed, and a third-level clock net grew from 736 um to 1,047 um. Marking unchanged clock wires
+  FIXED for the stage's routes is the next step; it has not been tried.
 - On the way (record, sections Why the patch did not route, Timing of the routed patch): the database kept the
   routing stage's layer adjustments, which with the release's routes left the patch's region no capacity; the
-  stage now spreads the new cells with the global placer, frees the release's wires over them and routes them at
-  0.4 on Metal2 and 0.3 on Metal3. Its first func repair timed its own changes on wire-load models and read
-  +0.11 ns where its routes gave -0.34 ns (run R); it now times them on placement estimates, and a second round on
-  the first one's extracted routes brings setup to +0.38 ns.
+  stage now spreads the new cells with the global placer and routes them at 0.4 on Metal2 and 0.3 on Metal3. Its
+  first func repair timed its own changes on wire-load models and read +0.11 ns where its routes gave -0.34 ns
+  (run R); it now times them on placement estimates, and a second round works on the first one's extracted routes.
 - Part of release 1.2 is not done: the clean `make signoff` of a release 1.2 commit (all three levels and every
   own step from an empty build), the release run of the ECO level, and the hand-off from that run. Release 1.2 is
   therefore not released.
