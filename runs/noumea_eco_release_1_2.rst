@@ -649,7 +649,12 @@ Run X's stages moved clock nets the same way: 63 of its 102 changed
 clock nets were not among the nets that its patch stage freed. The detailed router reads a net
 whose wire is FIXED as fixed; the next form of the stage is to mark the
 wires of clock nets that it does not change FIXED for each of its routes,
-and to mark them ROUTED again after. That has not been tried.
+and to mark them ROUTED again after. That has not been tried on a route.
+A scratch session re-encoded every clock wire of run Z4's ``eco_1.odb``
+through the database's wire decoder and encoder from Tcl: paths, points
+and vias copy, but the decoder's ``getRect`` takes output arguments that
+neither the Tcl nor the Python wrapper returns, so the min-area patches
+(``RECT`` in the DEF) cannot be copied that way.
 
 So no ECO database passes every check yet: run X misses nets_rerouted and
 its clock skew at slow, and run Z4 meets its goals but misses the clock
