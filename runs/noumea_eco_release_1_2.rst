@@ -649,12 +649,23 @@ Run X's stages moved clock nets the same way: 63 of its 102 changed
 clock nets were not among the nets that its patch stage freed. The detailed router reads a net
 whose wire is FIXED as fixed; the next form of the stage is to mark the
 wires of clock nets that it does not change FIXED for each of its routes,
-and to mark them ROUTED again after. That has not been tried on a route.
+and to mark them ROUTED again after.
 A scratch session re-encoded every clock wire of run Z4's ``eco_1.odb``
 through the database's wire decoder and encoder from Tcl: paths, points
 and vias copy, but the decoder's ``getRect`` takes output arguments that
 neither the Tcl nor the Python wrapper returns, so the min-area patches
-(``RECT`` in the DEF) cannot be copied that way.
+(``RECT`` in the DEF) cannot be copied that way. Read back from a DEF of
+the block written in the same session, they can: the re-encode to FIXED
+and back to ROUTED gave a DEF byte-identical to ``eco_1``'s.
+
+Trial F (scratch) ran run Z4's first func round on its ``eco_1.odb`` with
+the 913 clock nets that still had wires held FIXED through the round's
+detailed route. Its passes went 5,853, 1,052, 838, 27, 10, then 9 in six
+passes in a row (8 shorts and 1 spacing violation, all on Metal2), where
+Z4's own round reached 0 in its fifth; it was stopped. So every clock wire
+cannot be held: the next form is to hold them, then free the few clock
+nets that the remaining violations touch and route again, and to check the
+clock skew after each route.
 
 So no ECO database passes every check yet: run X misses nets_rerouted and
 its clock skew at slow, and run Z4 meets its goals but misses the clock

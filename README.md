@@ -78,7 +78,8 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
   setup at slow +0.219 ns (below release 1.1's, path not read), hold +0.103 ns. It has not had a full sign-off.
   Its clock-tree check fails at 0.559 ns at slow: the first func round's detailed route moved 19 clock nets whose
   pins had not changed, and a third-level clock net grew from 736 um to 1,047 um. Marking unchanged clock wires
-  FIXED for the stage's routes is the next step; it has not been tried.
+  FIXED for the stage's routes is the next step: a scratch round with every clock wire held stuck at 9 Metal2
+  violations (trial F), so the few clock nets that the violations touch must then be freed and routed again.
 - On the way (record, sections Why the patch did not route, Timing of the routed patch): the database kept the
   routing stage's layer adjustments, which with the release's routes left the patch's region no capacity; the
   stage now spreads the new cells with the global placer and routes them at 0.4 on Metal2 and 0.3 on Metal3. Its
