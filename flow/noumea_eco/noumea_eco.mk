@@ -37,7 +37,7 @@ ECO_SYNTH_INPUTS = flow/noumea/config.mk flow/noumea_eco/config.mk constraints/n
 ECO_PATCH_INPUTS = flow/noumea_eco/changed_registers.py flow/noumea_eco/cone_diff.py flow/noumea_eco/instances.tcl \
   flow/noumea_eco/patch.tcl flow/noumea_eco/patch_route.tcl $(NOUMEA_BUILD)/synth.v $(ECO_BUILD)/synth.v $(ECO_START)
 ECO_CHIP_RTL = $(filter-out %/noumea_pkg.sv %/model_bank.sv %/sram_2048x64.sv,$(sort $(wildcard $(1)/*.sv)))
-ECO_FINAL_INPUTS = flow/noumea_eco/repair.tcl flow/noumea/eco.tcl \
+ECO_FINAL_INPUTS = flow/noumea_eco/repair.tcl flow/noumea_eco/clock_wires.tcl flow/noumea/eco.tcl \
   flow/noumea/extract.tcl flow/noumea/parasitics.tcl flow/noumea/final.tcl constraints/noumea.sdc $(ECO_BUILD)/eco_1.odb
 ECO_GDS_INPUTS = flow/noumea/gds.py $(ECO_BUILD)/final.def build/model_bank/final.gds
 

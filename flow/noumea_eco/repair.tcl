@@ -420,13 +420,27 @@ dict for {name pins} $after {
   }
 }
 puts "eco: $touched nets to reroute"
+
+# Route with the clock tree's wires held
+# Run Z4's first round moved clock nets that it did not change, one of them
+# a tree net that grew by 311 um, and its register skew at slow rose from
+# 0.454 to 0.559 ns (see clock_wires.tcl). The wires of the tree's nets are
+# held FIXED through the round's routes, and released before the database
+# is written. The global router takes the wires off some of them, which
+# are written back before the detailed route.
+source flow/noumea_eco/clock_wires.tcl
+clock_wires::hold $block
 global_route -end_incremental
+clock_wires::restore $block
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+clock_wires::report_violations $build/eco_drc.rpt
 for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  clock_wires::report_violations $build/eco_drc.rpt
 }
 check_antennas
+clock_wires::release $block
 
 # Fill the rows
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
