@@ -1,31 +1,37 @@
-# Hold the clock tree's routed wires through an ECO round's detailed route
+# Hold the clock tree's routed wires through an ECO round's routes
 #
-# The detailed router reroutes nets beside the ones that a round changes,
-# clock nets among them. On run Z4 the first func round's route moved 19
-# clock nets whose pins it did not change. One of them, a third-level net of
-# the register tree, grew from 736 to 1,047 um; its subtree's arrival at
-# slow grew by 0.1 ns, and register skew rose from 0.454 to 0.559 ns against
-# the clock-tree check's 0.5 ns. Two other tree nets grew by 1 and 4 um; the
-# 16 leaf nets (a leaf buffer to its registers) changed by 5 um or less,
-# but for one new leaf of the patch (458 to 585 um).
+# An ECO round's routes also reroute nets beside the ones that it changes,
+# clock nets among them. On run Z4 the first func round moved 19 clock nets
+# whose pins it did not change. One of them, a third-level net of the
+# register tree, grew from 736 to 1,047 um; its subtree's arrival at slow
+# grew by 0.1 ns, and register skew rose from 0.454 to 0.559 ns against the
+# clock-tree check's 0.5 ns. Two other tree nets grew by 1 and 4 um; the 16
+# leaf nets (a leaf buffer to its registers) changed by 5 um or less, but
+# for one new leaf of the patch (458 to 585 um).
 #
-# The router does not rip up a net whose wire begins with a FIXED path. A
-# wire's paths cannot be retyped in place, so each held wire is read with
-# the wire decoder and written again with the same paths, points and vias as
-# FIXED (or as ROUTED to release it). The decoder's Tcl wrapper does not
-# return a RECT's offsets (the routes' min-area patches), so those are read
-# from a DEF of the block: each held net's RECT entries there, in order.
-# Written back ROUTED, a re-encoded wire gives a DEF byte-identical to the
-# original's (checked on run Z4's eco_1.odb).
+# The detailed router does not rip up a net whose wire begins with a FIXED
+# path. A wire's paths cannot be retyped in place, so each held wire is read
+# with the wire decoder and written again with the same paths, points and
+# vias as FIXED (or as ROUTED to release it). The decoder's Tcl wrapper does
+# not return a RECT's offsets (the routes' min-area patches), so those are
+# read from a DEF of the block: each held net's RECT entries there, in
+# order. Written back ROUTED, a re-encoded wire gives a DEF byte-identical
+# to the original's (checked on run Z4's eco_1.odb and eco_1r.odb).
+#
+# The global router's incremental pass (global_route -end_incremental)
+# takes the wires off nets that it reroutes beside the changed ones, FIXED
+# or not: on run Z4's patch, the tree net that grew and one other. Their
+# wires are saved when they are held and written back after that pass.
 #
 # Only the tree's nets are held, those that drive a clock buffer or
-# inverter; leaf nets stay free. Holding every clock net (trial F, and the
-# first try of this stage on run Z4's patch) left the router at 9 Metal2
-# violations in its fifth pass and in every pass after, each a leaf net's
-# wire against a new net of the round at a new cell's pin. The router reads
-# the database once a session, so a net freed in the database after a
-# detailed route stays fixed for the next route of that session: freeing the
-# nets that the violations named and routing again stood at 18 violations.
+# inverter; leaf nets stay free. Holding every clock net (trial F, and a
+# first form of this stage on run Z4's patch) left the detailed router at 9
+# Metal2 violations in its fifth pass and in every pass after, each a leaf
+# net's wire against a new net of the round at a new cell's pin. The router
+# reads the database once a session, so a net freed in the database after a
+# detailed route stays fixed for the next route of that session: freeing
+# the nets that the violations named and routing again stood at 18
+# violations.
 
 namespace eval clock_wires {
   variable held {}

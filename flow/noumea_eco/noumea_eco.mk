@@ -82,8 +82,8 @@ $(ECO_BUILD)/eco_1.odb: $(ECO_BUILD)/patch.sum
 
 # Repair timing and hold, then write the final views
 # The patch is extracted and repaired in func mode by repair.tcl, which is
-# release 1.1's func round without its clock moves, in two rounds: the
-# second on the first one's extracted routes. Release 1.1's timing ECO
+# release 1.1's func round without its clock moves, in three rounds: each
+# after the first on the one before's extracted routes. Release 1.1's timing ECO
 # stage then runs its shift round on the result, and its final stage writes
 # the database, DEF, netlist and parasitics.
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.sum
@@ -93,7 +93,11 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.sum
 	  $(ECO_OPENROAD) flow/noumea_eco/repair.tcl 2>&1 | tee $(ECO_BUILD)/eco_1r.log
 	set -o pipefail; $(ECO_ENV) EXTRACT_INPUT=eco_1r $(ECO_OPENROAD) flow/noumea/extract.tcl 2>&1 \
 	  | tee $(ECO_BUILD)/extract_eco_1r.log
-	set -o pipefail; $(ECO_ENV) ECO_REPAIR_ROUND=func2 ECO_REPAIR_INPUT=eco_1r ECO_REPAIR_OUTPUT=eco_2 \
+	set -o pipefail; $(ECO_ENV) ECO_REPAIR_ROUND=func2 ECO_REPAIR_INPUT=eco_1r ECO_REPAIR_OUTPUT=eco_1s \
+	  $(ECO_OPENROAD) flow/noumea_eco/repair.tcl 2>&1 | tee $(ECO_BUILD)/eco_1s.log
+	set -o pipefail; $(ECO_ENV) EXTRACT_INPUT=eco_1s $(ECO_OPENROAD) flow/noumea/extract.tcl 2>&1 \
+	  | tee $(ECO_BUILD)/extract_eco_1s.log
+	set -o pipefail; $(ECO_ENV) ECO_REPAIR_ROUND=func3 ECO_REPAIR_INPUT=eco_1s ECO_REPAIR_OUTPUT=eco_2 \
 	  $(ECO_OPENROAD) flow/noumea_eco/repair.tcl 2>&1 | tee $(ECO_BUILD)/eco_2.log
 	set -o pipefail; $(ECO_ENV) EXTRACT_INPUT=eco_2 $(ECO_OPENROAD) flow/noumea/extract.tcl 2>&1 \
 	  | tee $(ECO_BUILD)/extract_eco_2.log

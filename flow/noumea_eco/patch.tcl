@@ -6,15 +6,15 @@ set start $::env(ECO_START)
 set patch_file $::env(ECO_PATCH)
 set_thread_count 8
 set fanout_limit 8
-# A new leaf buffer may take a parent net up to two loads over the limit.
-# With the limit alone, the nets near the patch were full, and run X hung
-# its new leaves on parents up to 1.2 mm away (the other leaves sit about
+# A new leaf buffer takes a parent net of the tree with room under the
+# fanout limit whose driver lies within this reach of its flops' centre.
+# Elsewhere it hangs on a new parent (see eco_parent). Run X hung its new
+# leaves on parents with room up to 1.2 mm away (the other leaves sit about
 # 60 um from theirs): those leaves came 0.1 ns late, and clk_core's register
-# skew at slow was 0.516 ns against the plan's 0.5. On the patch's own
-# extraction at slow, run X's latest register read 3.547 ns; with the leaf
-# buffers by their parents' drivers (below), a limit of 12 read 3.542 ns
-# and a limit of 10 3.513 ns (trials Pb and Pa), the earliest 3.059 ns.
-set parent_limit 10
+# skew at slow was 0.516 ns against the plan's 0.5. Run Z5 let a parent net
+# take up to ten loads: its register skew was 0.443 ns, but sign-off failed
+# the fanout of the ten tree buffers so loaded (Liberty's limit of 8).
+set parent_reach 150000
 
 # Read release 1.1's routed database and the patch
 read_db $start
@@ -348,9 +348,9 @@ foreach inst $locked {
 # other bits first. Each new flop takes the nearest of their leaf nets that
 # has room under the fanout limit and lies within 100 um. The others are
 # grouped by eight around a copy of the nearest sibling leaf's buffer, which
-# hangs on the nearest parent net of the tree with room under the parent
-# limit (free_parent). Where no parent net of the tree has room, a flop
-# takes the nearest sibling leaf with room at any distance.
+# hangs on the nearest parent net of the tree with room under the fanout
+# limit within the parent reach (free_parent), or else on a new parent
+# (eco_parent).
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -406,13 +406,16 @@ proc drives_registers {inst} {
 # a leaf or on a trunk, line or bank delay chain. Hanging it on the parent
 # of the nearest sibling leaf instead put new leaves up to 0.7 mm from
 # their parent's driver, since the new flops lie far from their siblings.
-proc free_parent {block leaf x y} {
-  global parent_limit
+proc free_parent {block leaf x y {limit ""}} {
+  global fanout_limit
+  if {$limit eq ""} {
+    set limit $fanout_limit
+  }
   set root [tree_root $leaf]
   set best ""
   set best_distance 1e18
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] - 1 >= $parent_limit} {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] - 1 >= $limit} {
       continue
     }
     set driver [net_driver $net]
@@ -440,7 +443,78 @@ proc free_parent {block leaf x y} {
       set best_distance $distance
     }
   }
-  return $best
+  return [list $best $best_distance]
+}
+
+# Make a parent net for new leaves where the tree's parents are full
+# The nearest parent net of the tree, full or not, names the place: its
+# driver (the parent buffer) and that buffer's driver (the branch buffer),
+# whose input net is two levels above the parent. A new parent buffer, a
+# copy of the parent buffer at its place, drives the new leaves; it hangs on
+# a new branch buffer, a copy of the branch buffer at its place, on the same
+# input net. The new leaves then sit at the depth of the tree's other
+# leaves, under buffers of the same sizes at the same places, and no net of
+# the tree takes more loads than the fanout limit. A new parent serves, while
+# it has room, the new leaves whose nearest parent net lies within the reach
+# of its place; a branch buffer serves up to the limit of new parents.
+set eco_parents {}
+set eco_branches [dict create]
+proc eco_parent {block leaf x y} {
+  global fanout_limit parent_reach eco_parents eco_branches new_cells
+  set full [lindex [free_parent $block $leaf $x $y 1000000] 0]
+  if {$full eq ""} {
+    error "patch: the tree of [$leaf getName] has no parent net"
+  }
+  # A new parent with room at that place, or within the reach of it, serves
+  foreach net [linsert $eco_parents 0 $full] {
+    if {$net in $eco_parents && [llength [$net getITerms]] - 1 < $fanout_limit &&
+        [distance_to [net_driver $net] {*}[[net_driver $full] getLocation]] <= $parent_reach} {
+      return $net
+    }
+  }
+  set parent_buffer [net_driver $full]
+  set branch_net [[$parent_buffer findITerm A] getNet]
+  set branch_buffer [net_driver $branch_net]
+  if {$branch_buffer eq "" || ![regexp {^sg13g2_buf_} [[$branch_buffer getMaster] getName]]} {
+    error "patch: the parent buffer [$parent_buffer getName] is not driven by a tree buffer"
+  }
+  set input_net [[$branch_buffer findITerm A] getNet]
+  set key [$input_net getName]
+  set branch ""
+  if {[dict exists $eco_branches $key]} {
+    set candidate [dict get $eco_branches $key]
+    if {[llength [$candidate getITerms]] - 1 < $fanout_limit} {
+      set branch $candidate
+    }
+  }
+  if {$branch eq ""} {
+    if {[llength [$input_net getITerms]] - 1 >= $fanout_limit} {
+      error "patch: net $key above [$branch_buffer getName] has no room for a new branch buffer"
+    }
+    set index [dict size $eco_branches]
+    set buffer [odb::dbInst_create $block [$branch_buffer getMaster] clkbuf_eco_drift_branch_$index]
+    set branch [odb::dbNet_create $block clknet_eco_drift_branch_$index]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation {*}[$branch_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    dict set eco_branches $key $branch
+    puts "patch: branch buffer [$buffer getName], a [[$branch_buffer getMaster] getName] as [$branch_buffer getName], on $key"
+  }
+  set index [llength $eco_parents]
+  set buffer [odb::dbInst_create $block [$parent_buffer getMaster] clkbuf_eco_drift_parent_$index]
+  set parent [odb::dbNet_create $block clknet_eco_drift_parent_$index]
+  $parent setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm X] connect $parent
+  $buffer setLocation {*}[$parent_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  lappend eco_parents $parent
+  puts "patch: parent buffer [$buffer getName], a [[$parent_buffer getMaster] getName] as [$parent_buffer getName], on [$branch getName]"
+  return $parent
 }
 
 set new_leaves 0
@@ -506,39 +580,9 @@ while {[llength $waiting]} {
   if {$template eq ""} {
     error "patch: no sibling leaf of [$first getName] has a buffer to copy"
   }
-  set parent [free_parent $block [lindex $leaves 0] $center_x $center_y]
-  if {$parent eq ""} {
-    set far 0
-    foreach flop $group {
-      lassign [$flop getLocation] x y
-      set best ""
-      set best_distance 1e18
-      foreach net $leaves {
-        set driver [net_driver $net]
-        if {$driver eq "" || [llength [$net getITerms]] - 1 >= $fanout_limit} {
-          continue
-        }
-        set distance [distance_to $driver $x $y]
-        if {$distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-      if {$best eq ""} {
-        error "patch: neither a leaf nor a parent net of the tree that clocks [$flop getName] has room"
-      }
-      [$flop findITerm CLK] connect $best
-      puts [format "patch: %s on leaf %s, %.0f um away, since no parent net has room" [$flop getName] \
-        [$best getName] [expr {$best_distance / 1000.0}]]
-      incr hooked
-    }
-    set waiting [lmap flop $waiting {
-      if {$flop in $group} {
-        continue
-      }
-      set flop
-    }]
-    continue
+  lassign [free_parent $block [lindex $leaves 0] $center_x $center_y] parent parent_distance
+  if {$parent eq "" || $parent_distance > $parent_reach} {
+    set parent [eco_parent $block [lindex $leaves 0] $center_x $center_y]
   }
   set buffer [odb::dbInst_create $block [$template getMaster] clkbuf_eco_drift_leaf_$new_leaves]
   set leaf [odb::dbNet_create $block clknet_eco_drift_leaf_$new_leaves]
@@ -567,7 +611,7 @@ while {[llength $waiting]} {
   }]
   incr new_leaves
 }
-puts "patch: $hooked new flops on existing leaves, $new_leaves new leaf buffers"
+puts "patch: $hooked new flops on existing leaves, $new_leaves new leaf buffers, [llength $eco_parents] new parent buffers, [dict size $eco_branches] new branch buffers"
 
 # Trace the scan chains from their input pads
 proc chain_next {net} {
@@ -802,10 +846,10 @@ for {set chain 0} {$chain < 4} {incr chain} {
   }
 }
 
-# Legalize the leaf buffers, then fill the rows again
+# Legalize the new clock buffers, then fill the rows again
 set locked {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_eco_drift_leaf_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+  if {[string match clkbuf_eco_drift_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
   $inst setPlacementStatus LOCKED

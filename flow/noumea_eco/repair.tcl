@@ -37,8 +37,8 @@ read_liberty -corner fast $bank_views/model_bank_fast_1p32V_m40C.lib
 set eco_input [expr {[info exists ::env(ECO_REPAIR_INPUT)] ? $::env(ECO_REPAIR_INPUT) : "eco_1"}]
 set eco_output [expr {[info exists ::env(ECO_REPAIR_OUTPUT)] ? $::env(ECO_REPAIR_OUTPUT) : "eco_2"}]
 set round [expr {[info exists ::env(ECO_REPAIR_ROUND)] ? $::env(ECO_REPAIR_ROUND) : "func"}]
-if {$round ni {func func2}} {
-  error "eco: repair round $round is neither func nor func2"
+if {$round ni {func func2 func3}} {
+  error "eco: repair round $round is not func, func2 or func3"
 }
 set mode func
 set ::env(SIGNOFF_MODE) func
@@ -328,6 +328,8 @@ if {$mode eq "func"} {
 # result of run R (trial T), a second round at 0.3 ns ended at +0.26 ns once
 # routed, short of release 1.1's +0.273 ns at slow. With both rounds as they
 # stand (trial W), the second round's routed result read +0.38 ns at slow.
+# On run Z5 it read +0.51 ns on its estimates and +0.24 ns at sign-off, so
+# a third round, as the second, repairs the second one's extracted routes.
 if {$round eq "func"} {
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal -skip_buffering \
     -skip_gate_cloning
