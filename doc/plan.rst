@@ -1050,16 +1050,24 @@ ECO stage then changes release 1.1's routed database:
    legalized into free sites with every start cell locked.
 5. New flops are scan flops. Each takes the nearest leaf of its siblings'
    clock tree that has room under the fanout limit of 8, or a new leaf
-   buffer, a copy of a sibling leaf's buffer, on a parent net of that tree
-   with room. They are stitched into a chain in one run for each clock
+   buffer, a copy of a sibling leaf's buffer. A new leaf hangs on a parent
+   net of that tree with room whose driver lies within 150 um of its flops,
+   or else on a new parent buffer: a copy of the nearest parent net's
+   buffer at its place, hung on a new branch buffer, a copy of that
+   buffer's own driver at its place, on the net above. New leaves so sit at
+   the depth of the tree's other leaves, by their parents' drivers, and no
+   net of the tree takes more than 8 loads. They are stitched into a chain in one run for each clock
    tree, between two flops of that tree, so no lockup latch is needed, in a
    chain that stays within 1,700 flops.
 6. The nets whose pins changed are routed again on Metal2 to Metal5, with
    the antenna repair of the routing stage.
 
-A func repair round (release 1.1's func round without its clock moves, which
-would rename its stages), release 1.1's shift round, its final stage, fill
-and the GDS with seal ring follow. The ECO has its own sign-off
+Three func repair rounds (release 1.1's func round without its clock
+moves, which would rename its stages), each after the first on the one
+before's extracted routes, release 1.1's shift round, its final stage, fill
+and the GDS with seal ring follow. The func rounds hold the wires of the
+clock tree's nets (those that drive a clock buffer) FIXED through their
+routes, so that the routes do not move them. The ECO has its own sign-off
 configuration, signoff/noumea_eco.toml, with the chip's limits, the patched
 copy as its design, the patched synthesis as files.synth, a [frozen] table
 that starts at release 1.1's final database, and goals on the cells added,

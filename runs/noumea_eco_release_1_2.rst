@@ -667,9 +667,106 @@ cannot be held: the next form is to hold them, then free the few clock
 nets that the remaining violations touch and route again, and to check the
 clock skew after each route.
 
-So no ECO database passes every check yet: run X misses nets_rerouted and
-its clock skew at slow, and run Z4 meets its goals but misses the clock
-skew by more, with setup at slow below release 1.1's.
+Run Z5: the clock tree held
+---------------------------
+
+Three tries on run Z4's ``eco_1.odb`` with the first func round as
+committed, each stopped or read at its first round:
+
+- every clock wire held FIXED, and after eight passes the held clock nets
+  that the violation report named (four new leaves of the patch and one
+  release leaf, each shorted on Metal2 with a new net of the round at a new
+  cell's pin) freed and routed again in the same session: the second route
+  stood at 18 violations in every pass (16 shorts, 2 spacing, Metal2). The
+  detailed router reads the database once a session, and in that session a
+  net that it read as fixed stays fixed. Stopped.
+- only the tree's nets held (the 376 routed clock nets that drive a clock
+  buffer or inverter), leaf nets free: the route reached 0 violations, and
+  the antenna repair's route (313, 19, 14, 0) 0 again. But the held tree net
+  ``clknet_3_0_0_clknet_root_A0_regs`` still came out 1,046.7 um long, as in
+  run Z4, and the latest register still 3.620 ns. The same try failed at
+  its end, since the antenna route had changed a held wire's min-area
+  patches after they were read (the stage now reads them from a DEF each
+  time it retypes the wires).
+- a scratch copy of the round that stops after ``global_route
+  -end_incremental`` (trial G) found two held nets without wires there:
+  ``clknet_3_0_0_clknet_root_A0_regs`` and
+  ``clknet_leaf_10_clknet_root_A0_regs``. The global router's incremental
+  pass takes the wire off nets that it reroutes beside the changed ones,
+  FIXED or not, and the detailed router then routes them again from the
+  new guides.
+
+The committed round (commit 8f11a0f, ``flow/noumea_eco/clock_wires.tcl``)
+holds the tree's nets FIXED from before ``global_route -end_incremental``,
+writes back, FIXED, the saved wire of each held net that the global router
+took off, and releases them all to ROUTED before the database is written.
+Leaf nets stay free.
+Run Z5 is ``make eco-final`` and ``make eco-gds`` at that commit on run
+Z4's patch stage (its inputs unchanged), in ``build/noumea_eco``, 35
+minutes at eight threads::
+
+   clock_wires: 376 routed clock tree nets held FIXED, 537 leaf nets free
+   clock_wires: 2 held nets had lost their wires and have them back: clknet_leaf_10_clknet_root_A0_regs clknet_3_0_0_clknet_root_A0_regs
+   clock_wires: 0 violations, 0 held nets named in them:
+   clock_wires: 376 held clock nets released
+
+The first round's route went 5,799, 1,024, 832, 60, 31 and 0 violations,
+then 304, 23, 12 and 0 around the antenna repair; the second round's 629,
+104, 96, 8, 8 and 0. Against ``eco_1``, 14 clock nets changed in that round, every
+one a leaf net, the largest change a new leaf of the patch (458 to 585 um)
+and the others 5.5 um or less; no tree net changed. The second func round
+held the same nets, none lost its wire, and it routed to 0 violations. The
+func rounds read -7.31 then -0.60 ns (765 nets to reroute) and -0.32 then
++0.51 ns (82 nets); the shift round added 41 buffers in 9 nets and
+rerouted 45.
+
+``clk_core`` registers at slow on the stage's own extraction (a scratch
+session that lists every register clock pin of ``clk_core``):
+
+============  ===============  ===============  ==========
+database      earliest (ns)    latest (ns)      skew (ns)
+============  ===============  ===============  ==========
+release 1.1   3.057            3.428            0.371
+Z4 eco_1      3.059            3.513            0.454
+Z4 eco_1r     3.061            3.620            0.559
+Z4 final      3.061            3.620            0.559
+Z5 eco_1r     3.061            3.508            0.447
+Z5 final      3.061            3.504            0.443
+============  ===============  ===============  ==========
+
+Run Z5's sign-off, ``make eco-signoff-run`` (``signoff run
+signoff/noumea_eco.toml -j 8 --record``, into
+``build/signoff/noumea_eco_full``), failed the fanout of ten tree buffers::
+
+   FAIL  electrical   19 of 28 items passed, 198 s
+           fail fanout/func/slow_1p08V_125C: 10 pins over; worst clkbuf_6_10_0_clknet_root_A0_regs/X 10 (at most 8), clkbuf_6_12_0_clknet_root_A0_regs/X 10 (at most 8)
+
+and the same in every mode and corner. The patch stage of commit d9c963c
+(run Z4's, and so Z5's) lets a parent net of the tree take up to ten
+loads (trial Pa's form), past Liberty's fanout limit of 8, which binds the
+clock tree too; run Z4's partial sign-off had no electrical check, and the
+limit was missed there. Setup at slow read +0.2425 ns in func
+(``window_centre[5]`` to ``staged_window_sum[12]`` in the new logic,
+launched from new leaf ``clkbuf_eco_drift_leaf_0`` at 3.374 ns and captured
+from ``clkbuf_eco_drift_leaf_11`` at 3.062 ns); LVS passed (26 of 26), and
+Z5_SIGNOFF_REST.
+
+The patch stage now (commit 213000e) hangs a new leaf on a parent net with
+room under the limit of 8 only where that parent's driver lies within
+150 um of its flops' centre. Elsewhere the leaf takes a new parent buffer,
+a copy of the nearest parent net's buffer at its place, and the new
+parents hang on a new branch buffer, a copy of that buffer's own driver at
+its place, on the net above it (``clknet_1_0_0_clknet_root_A0_regs``, 4
+loads in release 1.1). A new leaf so has as many buffers above it as the
+tree's other leaves, of the same size and at the same places. Its patch
+stage reports::
+
+   patch: 23 new flops on existing leaves, 29 new leaf buffers, 5 new parent buffers, 1 new branch buffers
+   patch: 5030 cells added, 1708 removed (listed in build/noumea_eco/patch_removed.txt), 5660 nets to route
+
+Since the func2 round read +0.51 ns on its estimates and +0.24 ns at
+sign-off, a third round (func3), as the second, now repairs the second
+one's extracted routes.
 
 Figures
 -------
