@@ -90,3 +90,5 @@ noumea_eco,release_1_2_trial_pa_leaf_by_parent_limit_10,eco_1,,,,,0,,d9c963c scr
 noumea_eco,release_1_2_trial_pb_leaf_by_parent_limit_12,eco_1,,,,,0,,0429045 with the leaf by its parent's driver; scratch (latest clk_core register 3.542 ns at slow on the patch's extraction)
 noumea_eco,release_1_2_run_z4_signoff_slack,final,0.219,0.000,0.103,,,,d9c963c build/noumea_eco (signoff --only frozen,goals,slack; nets_rerouted 9600; clock-tree check fails 0.559 ns skew at slow)
 noumea_eco,release_1_2_trial_f_clock_wires_fixed_round1,eco_1r,-0.60,,,,9,,d9c963c scratch (clock wires held FIXED in the first func round; stuck at 9 Metal2 violations; stopped)
+noumea_eco,release_1_2_run_z5_tree_held,final,0.2425,,0.103,,,,8f11a0f build/noumea_eco (signoff: electrical fails, clock fanout 10 on ten tree buffers; lvs and mutants pass; drc stopped)
+noumea_eco,release_1_2_run_z6_new_parents,final,0.249,0.000,0.103,,,729694,213000e build/noumea_eco (signoff --only all but drc and mutants: 29 passed; nets_rerouted 9626; clock-tree skew 0.394 ns at slow; own checks pass)

@@ -64,7 +64,7 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
 - The patched copy's bench passes all 12 runs, the new drift_recovery run included, in 39.4 s of simulation; the
   frozen chip fails that run. Coverage and mutants pass on the patched design. CI runs the patched copy's model
   cases and bench.
-- No ECO database passes every check yet. Run X (`make eco-final` and `make eco-gds` at commit e0fc4a5): its
+- No ECO database has a full sign-off yet. Run X (`make eco-final` and `make eco-gds` at commit e0fc4a5): its
   sign-off (`make eco-signoff-run`) ends `SIGNOFF OPEN noumea_eco (not signed off): 30 passed; open: goals`
   (DRC, LVS, equiv, rtl, gatesim, mutants, bench and the rest pass); setup at slow +0.381 ns in func and bist
   (release 1.1: +0.273 ns), hold +0.103 ns at fast; 5,550 cells added, 1,708 removed, 14 resized, none moved;
@@ -72,14 +72,17 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
   and flat timing checks read the typical extraction at every corner; with the ECO sign-off's slow extraction
   (the views release 1.1's checks use, commit 356edd5) `make eco-check-clock-tree` fails: `clk_core` register
   skew 0.516 ns against at most 0.500 (release 1.1: 0.370 ns). Before and after table: record, section Figures.
-- The committed stage (commit d9c963c, run Z4, now in `build/noumea_eco`) frees no release net for the patch and
-  puts each new leaf buffer by its parent's driver (record, sections Nets rerouted, The new leaves, Run Z4). A
-  partial sign-off (`--only frozen,goals,slack`) reads nets_rerouted 9,600, cells_added 5,555, cells_moved 0,
-  setup at slow +0.219 ns (below release 1.1's, path not read), hold +0.103 ns. It has not had a full sign-off.
-  Its clock-tree check fails at 0.559 ns at slow: the first func round's detailed route moved 19 clock nets whose
-  pins had not changed, and a third-level clock net grew from 736 um to 1,047 um. Marking unchanged clock wires
-  FIXED for the stage's routes is the next step: a scratch round with every clock wire held stuck at 9 Metal2
-  violations (trial F), so the few clock nets that the violations touch must then be freed and routed again.
+- The committed stage (commit 213000e, run Z6, now in `build/noumea_eco`) frees no release net for the patch,
+  hangs new leaf buffers on new parent buffers under a new branch buffer where the tree's parents are full, holds
+  the clock tree's wires FIXED through its three func rounds' routes (the global router's incremental pass takes
+  some off; they are written back), and repairs each round on the one before's extracted routes (record, sections
+  Run Z5, Run Z6). A partial sign-off (every check but drc and mutants) ends `SIGNOFF PARTIAL noumea_eco
+  (not signed off): 29 passed`: electrical, LVS, frozen, goals and slack pass; cells_added 5,563, cells_moved 0,
+  nets_rerouted 9,626; setup at slow +0.249 ns, below release 1.1's +0.273 ns, cause recorded (a new-logic path
+  in the drift tracker launched 0.395 ns after its capture); hold +0.103 ns at fast. Every own ECO check passes on
+  it, the clock-tree check with `clk_core` register skew 0.394 ns at slow (at most 0.500). Its DRC has not been
+  run. Runs Z4 and Z5 before it failed the clock-tree check (0.559 ns) and sign-off's clock fanout (ten parents
+  at 9 or 10 loads) respectively.
 - On the way (record, sections Why the patch did not route, Timing of the routed patch): the database kept the
   routing stage's layer adjustments, which with the release's routes left the patch's region no capacity; the
   stage now spreads the new cells with the global placer and routes them at 0.4 on Metal2 and 0.3 on Metal3. Its
