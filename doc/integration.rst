@@ -357,9 +357,12 @@ Release 1.2
 Release 1.2 is release 1.1's die with the drift tracker's recovery rule,
 made as an ECO on release 1.1's routed database. Its pins, pads, outline and
 placement of every release 1.1 cell are unchanged, and its views are
-written by ``make eco-handoff`` into ``build/handoff_eco``. No release 1.2
-database has passed sign-off yet (run record Release 1.2: the drift
-recovery ECO), so there are no release 1.2 views to take.
+written by ``make eco-handoff`` into ``build/handoff_eco``. Release 1.2 is
+not released: its database passes sign-off at the ECO level in the clean
+run of commit 0fea6d4, but the project's own flat timing of it fails by
+0.073 ns at slow and its release run has not been made (run record
+Release 1.2: the drift recovery ECO, Clean run of commit 0fea6d4), so
+there are no release 1.2 views to take yet.
 
 The register map gains one field, and nothing else moves:
 

@@ -33,16 +33,16 @@ noumea,wire_length_um,4.89705e+06
 noumea_eco,bench_bist_cycles,20524
 noumea_eco,bench_frame_end_cycles,438
 noumea_eco,bench_pixels_per_kcycle,1000
-noumea_eco,cell_area_um2,729398
+noumea_eco,cell_area_um2,729694
 noumea_eco,core_area_um2,1.13033e+07
 noumea_eco,die_area_um2,1.68462e+07
-noumea_eco,excepted_endpoints,7677
+noumea_eco,excepted_endpoints,7643
 noumea_eco,exceptions,11
-noumea_eco,hold_slack_ns,0.103315
+noumea_eco,hold_slack_ns,0.103282
 noumea_eco,max_delays_ns,11.111
 noumea_eco,period_ns,11.111
-noumea_eco,power_mw,211.924
-noumea_eco,setup_slack_ns,0.381283
+noumea_eco,power_mw,211.895
+noumea_eco,setup_slack_ns,0.249262
 noumea_eco,synth_cells,38390
-noumea_eco,timed_endpoints,45966
-noumea_eco,wire_length_um,5.07304e+06
+noumea_eco,timed_endpoints,45949
+noumea_eco,wire_length_um,5.10869e+06

@@ -64,33 +64,39 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
 - The patched copy's bench passes all 12 runs, the new drift_recovery run included, in 39.4 s of simulation; the
   frozen chip fails that run. Coverage and mutants pass on the patched design. CI runs the patched copy's model
   cases and bench.
-- No ECO database has a full sign-off yet. Run X (`make eco-final` and `make eco-gds` at commit e0fc4a5): its
-  sign-off (`make eco-signoff-run`) ends `SIGNOFF OPEN noumea_eco (not signed off): 30 passed; open: goals`
-  (DRC, LVS, equiv, rtl, gatesim, mutants, bench and the rest pass); setup at slow +0.381 ns in func and bist
-  (release 1.1: +0.273 ns), hold +0.103 ns at fast; 5,550 cells added, 1,708 removed, 14 resized, none moved;
-  11,018 nets rerouted against the goal of at most 10,000. Its own checks passed as then run, but the clock-tree
-  and flat timing checks read the typical extraction at every corner; with the ECO sign-off's slow extraction
-  (the views release 1.1's checks use, commit 356edd5) `make eco-check-clock-tree` fails: `clk_core` register
-  skew 0.516 ns against at most 0.500 (release 1.1: 0.370 ns). Before and after table: record, section Figures.
-- The committed stage (commit 213000e, run Z6, now in `build/noumea_eco`) frees no release net for the patch,
-  hangs new leaf buffers on new parent buffers under a new branch buffer where the tree's parents are full, holds
-  the clock tree's wires FIXED through its three func rounds' routes (the global router's incremental pass takes
-  some off; they are written back), and repairs each round on the one before's extracted routes (record, sections
-  Run Z5, Run Z6). A partial sign-off (every check but drc and mutants) ends `SIGNOFF PARTIAL noumea_eco
-  (not signed off): 29 passed`: electrical, LVS, frozen, goals and slack pass; cells_added 5,563, cells_moved 0,
-  nets_rerouted 9,626; setup at slow +0.249 ns, below release 1.1's +0.273 ns, cause recorded (a new-logic path
-  in the drift tracker launched 0.395 ns after its capture); hold +0.103 ns at fast. Every own ECO check passes on
-  it, the clock-tree check with `clk_core` register skew 0.394 ns at slow (at most 0.500). Its DRC has not been
-  run. Runs Z4 and Z5 before it failed the clock-tree check (0.559 ns) and sign-off's clock fanout (ten parents
-  at 9 or 10 loads) respectively.
+- The clean run: `make -j2 signoff` from a fresh clone of commit 0fea6d4, with an empty build folder and nothing else
+  running beside it, built the bank, release 1.1's chip and the ECO (run Z6's stage, commit 213000e) and judged all
+  three in 256 minutes (record, section Clean run of commit 0fea6d4):
+
+      SIGNOFF PASS model_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+      SIGNOFF PASS noumea: 30 passed; not applicable: frozen, rebuilt, faults, record
+      SIGNOFF PASS noumea_eco: 31 passed; not applicable: rebuilt, faults, record
+      signoff: 63 passed, 1 failed. Failed: eco-flat-timing
+
+  The ECO's final netlist is byte for byte run Z6's. Sign-off at the ECO level: setup +0.249 ns at slow in func and
+  bist (release 1.1: +0.273 ns; cause recorded: a new-logic path in the drift tracker, `recover_window[1]` to
+  `staged_window_sum[13]`, launched from a leaf 0.395 ns after its capture leaf under the new branch), hold +0.103 ns
+  at fast; cells added 5,563, removed 1,708, resized 9, moved 0; nets rerouted 9,626 (goal at most 10,000); DRC and
+  LVS clean. The ECO's clock-tree check passes (`clk_core` register skew 0.410 ns at slow, at most 0.500).
+- The failed step: the own flat timing of the ECO level reads -0.073 ns of setup at slow in func and bist on that
+  same path (three endpoints, TNS -0.142 ns), where sign-off reads +0.249 ns. The flat read was 0.27 ns more
+  pessimistic than sign-off on release 1.1 too; why it is 0.32 ns here on a path inside the chip's own logic has not
+  been worked out. The +0.435 ns once given for run Z6's flat timing was not read on the sign-off's slow extraction,
+  and is withdrawn.
+- Not done: the release run of the ECO level (`signoff run --release`) and a hand-off manifest that names the commit
+  alone. Release 1.2 is therefore not released, and not signed off in full: its three sign-offs pass and one own step
+  fails. The targets table below stays release 1.1's.
+- Earlier runs (record, sections Run X to Run Z6): run X missed the nets-rerouted goal (11,018) and the clock-tree
+  check (0.516 ns), Z4 the clock-tree check (0.559 ns), Z5 sign-off's clock fanout (ten parents at 9 or 10 loads).
+  The committed stage frees no release net for the patch, hangs new leaf buffers on new parent buffers under a new
+  branch buffer where the tree's parents are full, holds the clock tree's wires FIXED through its three func rounds'
+  routes (writing back those the global router takes off), and repairs each round on the one before's extracted
+  routes.
 - On the way (record, sections Why the patch did not route, Timing of the routed patch): the database kept the
   routing stage's layer adjustments, which with the release's routes left the patch's region no capacity; the
   stage now spreads the new cells with the global placer and routes them at 0.4 on Metal2 and 0.3 on Metal3. Its
   first func repair timed its own changes on wire-load models and read +0.11 ns where its routes gave -0.34 ns
   (run R); it now times them on placement estimates, and a second round works on the first one's extracted routes.
-- Part of release 1.2 is not done: the clean `make signoff` of a release 1.2 commit (all three levels and every
-  own step from an empty build), the release run of the ECO level, and the hand-off from that run. Release 1.2 is
-  therefore not released.
 
 ### Releases
 
@@ -98,6 +104,7 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
 |---|---|---|---|---|---|---|
 | 1.0 | c928610 | sensor-hold rerun, `make -j2 signoff` from a clean checkout (`runs/noumea_sensor_hold_run.rst`) | SIGNOFF PASS, 28 passed (release run 29, closure rerun, same bank layout) | SIGNOFF PASS, 30 passed (release run 31) | 42 passed, 1 failed (chip-check-clock-tree) | first database that passes sign-off at both levels: revised floorplan with row 3 facing channel C, read paths repaired on extracted routes, sensor capture registers at the west end of channel A |
 | 1.1 | 8a65215 | `make -j2 signoff` from a clean checkout, alone (`runs/noumea_release_1_1.rst`) | SIGNOFF PASS, 28 passed (release run 29) | SIGNOFF PASS, 30 passed (release run 31) | 43 passed, 0 failed | the clock structure laid from the floorplan in the clock-tree stage (plan, Clock tree), the host receiver in channel A by the plan, no seal ring labels in the GDS; the bank's layout is release 1.0's |
+| 1.2 (not released) | 0fea6d4 (stage of 213000e) | `make -j2 signoff` from a clean checkout, alone (`runs/noumea_eco_release_1_2.rst`, Clean run of commit 0fea6d4) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed; ECO level `noumea_eco` SIGNOFF PASS, 31 passed | 63 passed, 1 failed (eco-flat-timing, -0.073 ns at slow) | drift tracker's recovery rule as an ECO on release 1.1's routed database: 5,563 cells added, 1,708 removed, 9 resized, 0 moved; no release run yet |
 
 Release 1.0 stays buildable from its commit. The run of commit 1ec2966 (`runs/noumea_release.rst`) was named release
 1.0 in earlier records, but its chip sign-off failed (bank 8's timing, nine slew pins, three clock pins and one
