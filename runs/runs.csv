@@ -92,4 +92,4 @@ noumea_eco,release_1_2_run_z4_signoff_slack,final,0.219,0.000,0.103,,,,d9c963c b
 noumea_eco,release_1_2_trial_f_clock_wires_fixed_round1,eco_1r,-0.60,,,,9,,d9c963c scratch (clock wires held FIXED in the first func round; stuck at 9 Metal2 violations; stopped)
 noumea_eco,release_1_2_run_z5_tree_held,final,0.2425,,0.103,,,,8f11a0f build/noumea_eco (signoff: electrical fails, clock fanout 10 on ten tree buffers; lvs and mutants pass; drc stopped)
 noumea_eco,release_1_2_run_z6_new_parents,final,0.249,0.000,0.103,,,729694,213000e build/noumea_eco (signoff --only all but drc and mutants: 29 passed; nets_rerouted 9626; clock-tree skew 0.394 ns at slow; own checks pass)
-noumea_eco,release_1_2_clean_run_0fea6d4,final,0.249,0.000,0.103,,0,,0fea6d4 clean make -j2 signoff (SIGNOFF PASS at all three levels; eco-flat-timing fails -0.073 ns at slow; clock-tree skew 0.410 ns at slow)
+noumea_eco,release_1_2_clean_run_0fea6d4,final,0.249,0.000,0.103,,0,729694,0fea6d4 clean make -j2 signoff (SIGNOFF PASS at all three levels; eco-flat-timing fails -0.073 ns at slow on the kit's Liberty revision 0.1.4, +0.249 on the platform's 0.1.3; clock-tree skew 0.410 ns at slow)

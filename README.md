@@ -79,9 +79,11 @@ and repairs it (record `runs/noumea_eco_release_1_2.rst`). What stands:
   at fast; cells added 5,563, removed 1,708, resized 9, moved 0; nets rerouted 9,626 (goal at most 10,000); DRC and
   LVS clean. The ECO's clock-tree check passes (`clk_core` register skew 0.410 ns at slow, at most 0.500).
 - The failed step: the own flat timing of the ECO level reads -0.073 ns of setup at slow in func and bist on that
-  same path (three endpoints, TNS -0.142 ns), where sign-off reads +0.249 ns. The flat read was 0.27 ns more
-  pessimistic than sign-off on release 1.1 too; why it is 0.32 ns here on a path inside the chip's own logic has not
-  been worked out. The +0.435 ns once given for run Z6's flat timing was not read on the sign-off's slow extraction,
+  same path (three endpoints, TNS -0.142 ns), where sign-off reads +0.249 ns. Cause found: sign-off and the flow read the flow platform's
+  standard-cell Liberty (revision 0.1.3), the flat check the kit's (revision 0.1.4), on which the path's gates are 2
+  to 3% slower; a scratch copy of the check on the platform's Liberty reads sign-off's +0.249 ns exactly. The ECO's
+  func rounds time on the platform's revision and left the new path 0.073 ns short on the kit's; release 1.1 met
+  the check by 0.005 ns on the same difference. Not yet fixed. The +0.435 ns once given for run Z6's flat timing was not read on the sign-off's slow extraction,
   and is withdrawn.
 - Not done: the release run of the ECO level (`signoff run --release`) and a hand-off manifest that names the commit
   alone. Release 1.2 is therefore not released, and not signed off in full: its three sign-offs pass and one own step
