@@ -54,7 +54,8 @@
       "+test=sensor_limits +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=burst +seed=9 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=bist_faults +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=overflow_start +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=overflow_start +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=drift_recovery +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

@@ -169,6 +169,18 @@ def overflow_start():
     return steps
 
 
+def drift_recovery():
+    seed = 14
+    steps = [('write', nm.MODEL_CFG, 0x00082233)]
+    steps.append(frame(0, 0, seed))
+    steps += [frame(number, 0, seed, -200) for number in range(1, 6)]
+    steps.append(('check', [nm.DRIFT_OFFSET, nm.STATUS, nm.BACKGROUND_COUNT]))
+    steps += [frame(number, nm.FEATURE_COVER, seed, -200) for number in (6, 7)]
+    steps.append(frame(8, 0, seed, -200))
+    steps.append(('check', QUIET_REGISTERS))
+    return steps
+
+
 SCENARIOS = {
     'workload': workload,
     'bist_packet': bist_packet,
@@ -180,6 +192,7 @@ SCENARIOS = {
     'burst': burst,
     'bist_faults': bist_faults,
     'overflow_start': overflow_start,
+    'drift_recovery': drift_recovery,
 }
 
 

@@ -32,7 +32,7 @@ CHIP_ID = 0x4E544245
 WRITE_MASKS = {
     CONTROL: 0x00000001,
     MODEL_CFG: 0x00FFFF77,
-    DRIFT_CFG: 0x0FF1FFFF,
+    DRIFT_CFG: 0xFFF1FFFF,
     REGION_CFG: 0x00FF3FFF,
     GLINT_CFG: 0x000FFFFF,
 }
@@ -40,7 +40,7 @@ for _column in range(TILE_COLUMNS):
     WRITE_MASKS[HORIZON + _column] = 0x1FF
 RESET_VALUES = {
     MODEL_CFG: 0x00088233,
-    DRIFT_CFG: 0x04005000,
+    DRIFT_CFG: 0x64005000,
     REGION_CFG: 0x00041010,
     GLINT_CFG: 0x0002F000,
 }
@@ -52,6 +52,7 @@ FEATURE_GLINT = 0x8
 FEATURE_GLINT_ROW = 0x10
 CONTRAST_UNIFORM = 0x20
 CONTRAST_PROBE = 0x40
+FEATURE_COVER = 0x80
 
 M32 = 0xFFFFFFFF
 
@@ -127,8 +128,17 @@ def pixel_line(y, frame, features, drift, seed, length=WIDTH):
             inside = ((x - 8) % 17 < 2) & (x >= 8) & (x < 8 + 17 * 18)
             p = np.where(inside, 0xF200 + (hash32(x, y, frame, seed) & 0x7F), p)
 
+    # warm cover over the left 80% of the frame
+    if features & FEATURE_COVER:
+        p = np.where(x < 256, p + 800, p)
+
     p = p + drift
     return np.clip(p, 0, 65535)
+
+
+def divide_toward_zero(total, count):
+    quotient = abs(total) // count
+    return -quotient if total < 0 else quotient
 
 
 def fnv1a(data):
@@ -190,6 +200,7 @@ class Engine:
         self.glint_misses = 0
         self.glint_blob_count = 0
         self.background_count = 0
+        self.window_count = 0
         self.bist_done = False
         self.bist_fail = False
         self.mean = np.zeros((HEIGHT, WIDTH), dtype=np.int64)
@@ -200,6 +211,7 @@ class Engine:
         self.initializing = True
         self.offset = 0
         self.last_change = 0
+        self.window_centre = 0
         self.thresholds_valid = False
         self.thresholds = np.zeros(TILES, dtype=np.int64)
         self.blobs = []
@@ -268,6 +280,7 @@ class Engine:
         rate_limit = (model_cfg >> 16) & 255
         min_background = drift_cfg & 0x1FFFF
         step_limit = (drift_cfg >> 20) & 255
+        recover_window = (drift_cfg >> 28) & 15
         thr_base = region_cfg & 0xFFF
         thr_gain = (region_cfg >> 12) & 3
         alarm_min = (region_cfg >> 16) & 255
@@ -347,10 +360,17 @@ class Engine:
             new_mean = np.where(background, new_mean, mean)
             new_variance = np.where(background, new_variance, variance)
 
-            residual_mask = background & ~in_blob
+            # residual sums of the drift tracker
+            # Sky stays out of the recovery rule's sums, and glint blobs count
+            # in its scene as pixels outside the window.
+            scene = processed & ~(y < horizon[x // 16])
+            counted = scene & ~in_blob
             residual = np.clip(corrected - 16 * mean, -2048, 2047)
-            residual_sum = int(residual[residual_mask].sum())
-            residual_count = int(residual_mask.sum())
+            in_window = counted & (np.abs(residual - self.window_centre) <= 16 * recover_window)
+            residual_sums = {}
+            for name, mask in (('background', processed & ~in_blob & background), ('total', counted),
+                               ('window', in_window), ('scene', scene)):
+                residual_sums[name] = (int(residual[mask].sum()), int(mask.sum()))
 
             tile_contrast = np.bincount(tile[processed], weights=np.minimum(contrast, 255)[processed],
                                         minlength=TILES).astype(np.int64)
@@ -376,6 +396,7 @@ class Engine:
             new_mean = level
             new_variance = np.full((HEIGHT, WIDTH), var_init, dtype=np.int64)
             trackers = []
+            residual_sums = {'background': (0, 0), 'total': (0, 0), 'window': (0, 0), 'scene': (0, 0)}
 
         labels = np.where(processed, labels, 7)
 
@@ -400,29 +421,46 @@ class Engine:
         alarms = np.zeros(TILES, dtype=bool)
         if complete:
             status |= 1
+
+            # pick the offset rule
+            background_sum, background_count = residual_sums['background']
+            total_sum, total_count = residual_sums['total']
+            window_sum, window_count = residual_sums['window']
+            scene_count = residual_sums['scene'][1]
+            window_needed = max(min_background, scene_count - scene_count // 16)
+            if background_count and background_count >= min_background:
+                residual_mean = divide_toward_zero(background_sum, background_count)
+                limit = step_limit
+            elif recover_window and window_count and window_count >= window_needed:
+                residual_mean = divide_toward_zero(window_sum, window_count)
+                limit = min(step_limit, 16 * recover_window)
+            else:
+                residual_mean = None
+
+            # move or hold the offset
+            if residual_mean is None:
+                new_offset = self.offset
+                self.last_change = 0
+                status |= 16
+            else:
+                delta = max(-limit, min(limit, residual_mean))
+                new_offset = max(-32768, min(32767, self.offset + delta))
+                self.last_change = delta
+
+            # centre the next window on this frame's residuals
+            total_mean = divide_toward_zero(total_sum, total_count) if total_count else 0
+            self.window_centre = total_mean - (new_offset - self.offset)
+            self.offset = new_offset
+            self.background_count = background_count
+            self.window_count = window_count
+
             if scored:
-                background_count = residual_count
-                if residual_count >= min_background:
-                    delta = abs(residual_sum) // residual_count
-                    if residual_sum < 0:
-                        delta = -delta
-                    delta = max(-step_limit, min(step_limit, delta))
-                    self.offset = max(-32768, min(32767, self.offset + delta))
-                    self.last_change = delta
-                else:
-                    self.last_change = 0
-                    status |= 16
                 if self.thresholds_valid:
                     alarms = tile_intruders >= max(alarm_min, 1)
                 self.thresholds = np.minimum(4095, thr_base + (tile_contrast >> 8) * (thr_gain + 1))
                 self.thresholds_valid = True
             else:
-                background_count = 0
-                if min_background > 0:
-                    self.last_change = 0
-                    status |= 16
                 self.initializing = False
-            self.background_count = background_count
             self.alarm = bool(alarms.any())
         self.blobs = [tuple(box) for box in trackers]
         self.glint_blob_count = len(trackers)

@@ -66,7 +66,7 @@ module host_link (
 
   // writable bits; the rest read 0
   localparam logic [31:0] MODEL_CFG_MASK = 32'h00FF_FF77;
-  localparam logic [31:0] DRIFT_CFG_MASK = 32'h0FF1_FFFF;
+  localparam logic [31:0] DRIFT_CFG_MASK = 32'hFFF1_FFFF;
   localparam logic [31:0] REGION_CFG_MASK = 32'h00FF_3FFF;
   localparam logic [31:0] GLINT_CFG_MASK = 32'h000F_FFFF;
 

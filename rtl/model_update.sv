@@ -33,6 +33,9 @@ module model_update
   output logic                            residual_valid,
   output logic [13:0]                     residual_sum,
   output logic [2:0]                      residual_count,
+  output logic [3:0][11:0]                residual_lanes,
+  output logic [3:0]                      counted_lanes,
+  output logic [3:0]                      scene_lanes,
 
   // model banks
   output logic [MODEL_BANKS-1:0]          bank_enable,
@@ -495,6 +498,9 @@ module model_update
   logic [3:0][11:0] lane_residual;
   logic [3:0]       lane_background;
   logic [3:0]       lane_intruder;
+  logic [3:0][11:0] lane_counted_residual;
+  logic [3:0]       lane_counted;
+  logic [3:0]       lane_scene;
 
   for (genvar index = 0; index < 4; index++) begin : g_label
     logic        sky;
@@ -559,6 +565,23 @@ module model_update
         lane_residual[index] = residual[11:0];
       end
     end
+
+    // Clamp the residual of every counted lane
+    // Sky stays out of the recovery sums, and glint counts in the scene only.
+    assign lane_scene[index] = frame_model_valid && !sky;
+    assign lane_counted[index] = lane_scene[index] && !glint;
+
+    always_comb begin
+      if (!lane_counted[index]) begin
+        lane_counted_residual[index] = '0;
+      end else if (residual > 17'sd2047) begin
+        lane_counted_residual[index] = 12'h7FF;
+      end else if (residual < -17'sd2048) begin
+        lane_counted_residual[index] = 12'h800;
+      end else begin
+        lane_counted_residual[index] = residual[11:0];
+      end
+    end
   end
 
   always_comb begin
@@ -595,6 +618,9 @@ module model_update
       residual_valid <= 1'b0;
       residual_sum <= '0;
       residual_count <= '0;
+      residual_lanes <= '0;
+      counted_lanes <= '0;
+      scene_lanes <= '0;
     end else begin
       word_valid <= label_now && frame_model_valid;
       residual_valid <= label_now && frame_model_valid;
@@ -607,6 +633,9 @@ module model_update
         word_intruders <= intruders;
         residual_sum <= residual_word;
         residual_count <= background_lanes;
+        residual_lanes <= lane_counted_residual;
+        counted_lanes <= lane_counted;
+        scene_lanes <= lane_scene;
       end
     end
   end

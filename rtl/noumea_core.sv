@@ -89,6 +89,9 @@ module noumea_core
   logic        residual_valid;
   logic [13:0] residual_sum;
   logic [2:0]  residual_count;
+  logic [3:0][11:0] residual_lanes;
+  logic [3:0]  counted_lanes;
+  logic [3:0]  scene_lanes;
   logic        frame_open;
   logic        frame_end_busy;
   logic [15:0] drift_offset;
@@ -247,6 +250,9 @@ module noumea_core
     .residual_valid    (residual_valid),
     .residual_sum      (residual_sum),
     .residual_count    (residual_count),
+    .residual_lanes    (residual_lanes),
+    .counted_lanes     (counted_lanes),
+    .scene_lanes       (scene_lanes),
     .frame_open        (frame_open),
     .frame_end_busy    (frame_end_busy),
     .drift_offset      (drift_offset),
@@ -283,6 +289,9 @@ module noumea_core
     .residual_valid        (residual_valid),
     .residual_sum          (residual_sum),
     .residual_count        (residual_count),
+    .residual_lanes        (residual_lanes),
+    .counted_lanes         (counted_lanes),
+    .scene_lanes           (scene_lanes),
     .bank_enable           (bank_enable),
     .bank_write            (bank_write),
     .bank_row              (bank_row),

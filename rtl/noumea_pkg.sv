@@ -63,7 +63,7 @@ package noumea_pkg;
 
   localparam logic [31:0] CHIP_ID = 32'h4E54_4245;
   localparam logic [31:0] MODEL_CFG_RESET = 32'h0008_8233;
-  localparam logic [31:0] DRIFT_CFG_RESET = 32'h0400_5000;
+  localparam logic [31:0] DRIFT_CFG_RESET = 32'h6400_5000;
   localparam logic [31:0] REGION_CFG_RESET = 32'h0004_1010;
   localparam logic [31:0] GLINT_CFG_RESET = 32'h0002_F000;
 

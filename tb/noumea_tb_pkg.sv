@@ -10,6 +10,7 @@ package noumea_tb_pkg;
   localparam int FEATURE_GLINT_ROW = 'h10;
   localparam int CONTRAST_UNIFORM = 'h20;
   localparam int CONTRAST_PROBE = 'h40;
+  localparam int FEATURE_COVER = 'h80;
   localparam int FEATURES_SCENE = FEATURE_BLOB | FEATURE_GLINT;
 
   // host packet opcodes
@@ -102,6 +103,10 @@ package noumea_tb_pkg;
     if ((features & FEATURE_GLINT_ROW) != 0 && frame >= 2 && y >= 160 && y <= 161)
       if (x >= 8 && x < 8 + 17 * 18 && (x - 8) % 17 < 2)
         p = 'hF200 + int'(h & 32'h7F);
+
+    // warm cover over the left 256 columns
+    if ((features & FEATURE_COVER) != 0 && x < 256)
+      p = p + 800;
 
     p = p + drift;
     if (p < 0)
