@@ -26,11 +26,9 @@ help:
 -include tb/bench.mk
 -include flow/model_bank/model_bank.mk
 -include flow/noumea/noumea.mk
--include flow/noumea_eco/noumea_eco.mk
 -include scripts/checks.mk
 -include scripts/scan_shift.mk
 -include flow/handoff.mk
--include flow/noumea_eco/signoff.mk
 -include scripts/pinout.mk
 -include scripts/report.mk
 
@@ -67,9 +65,9 @@ ci:
 	@echo "ci: design, bench and coverage at both levels"
 	signoff run signoff/noumea.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci_noumea_bench
 	signoff run signoff/model_bank.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_model_bank_bench
-	@echo "ci: release 1.2's patched copy, its model cases and its bench"
-	$(MAKE) --no-print-directory eco-source eco-model-check
-	signoff run signoff/noumea_eco.toml --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/ci_noumea_eco_bench
+	@echo "ci: the model's drift recovery cases and the expected streams"
+	$(MAKE) --no-print-directory model-check model-check-test
+	$(MAKE) --no-print-directory cases-check cases-check-test
 	@echo "ci: model bank through its abstract"
 	$(MAKE) --no-print-directory bank-abstract
 	signoff run signoff/model_bank.toml --early $(BUILD)/model_bank/place.odb

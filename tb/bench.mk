@@ -24,7 +24,7 @@ BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) -O3 --x-assign unique --x-init
 
 BENCH_BINARY := $(BENCH_DIR)/obj/noumea_tb
 
-.PHONY: bench bench-build bench-cell-faults cases drift-check
+.PHONY: bench bench-build bench-cell-faults cases drift-check model-check model-check-test cases-check cases-check-test
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) design.json tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
@@ -83,6 +83,35 @@ bench-cell-faults: $(CELL_FAULTS_BINARY)
 
 cases:
 	$(PYTHON) model/generate_cases.py
+
+# Run the model's drift recovery cases, and see them fail with the rule off
+model-check:
+	$(PYTHON) model/check_recovery.py
+
+model-check-test:
+	rm -rf $(CHECKS_BUILD)/model_bad && mkdir -p $(CHECKS_BUILD)/model_bad
+	cp -r model $(CHECKS_BUILD)/model_bad/
+	patch -p1 -d $(CHECKS_BUILD)/model_bad < tests/cases/check_recovery_rule_off.patch
+	$(call checks_expect_failure,$(PYTHON) $(CHECKS_BUILD)/model_bad/model/check_recovery.py,FAIL step -200: recovered in frame none)
+
+# Check that every committed stream is what the model writes
+CASES ?= tests/cases
+CASES_FRESH := build/cases_fresh
+
+cases-check:
+	rm -rf $(CASES_FRESH) && mkdir -p $(CASES_FRESH)
+	$(PYTHON) model/generate_cases.py --out $(CASES_FRESH)
+	@status=0; count=0; for stream in $(CASES_FRESH)/*.hex; do count=$$((count + 1)); \
+	  cmp $$stream $(CASES)/$$(basename $$stream) || status=1; done; \
+	  [ $$count -gt 0 ] || { echo "cases-check: the model wrote no stream"; status=1; }; \
+	  [ $$status = 0 ] && echo "cases-check: $$count streams in tests/cases are what the model writes"; exit $$status
+
+# Compare against a copy of the streams with one word changed
+cases-check-test:
+	rm -rf $(CHECKS_BUILD)/cases_bad && mkdir -p $(CHECKS_BUILD)/cases_bad
+	cp tests/cases/*.hex $(CHECKS_BUILD)/cases_bad/
+	sed -i '100s/^./f/' $(CHECKS_BUILD)/cases_bad/drift_recovery.hex
+	$(call checks_expect_failure,$(MAKE) --no-print-directory cases-check CASES=$(CHECKS_BUILD)/cases_bad,drift_recovery.hex differ)
 
 drift-check:
 	$(PYTHON) model/check_drift.py
