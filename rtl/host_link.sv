@@ -73,8 +73,6 @@ module host_link (
   localparam int unsigned QUEUE_DEPTH = 8;
 
   // host domain
-  logic        valid_in;
-  logic [3:0]  data_in;
   logic [3:0]  nibble_count;
   logic [43:0] packet_shift;
   logic [3:0]  check_sum;
@@ -121,20 +119,11 @@ module host_link (
   logic [7:0]  readback_index;
   logic [31:0] readback_value;
 
-  // Register the pins
-  always_ff @(posedge clk_host or negedge host_rst_n) begin
-    if (!host_rst_n) begin
-      valid_in <= 1'b0;
-      data_in <= '0;
-    end else begin
-      valid_in <= host_valid;
-      data_in <= host_data;
-    end
-  end
-
   // Collect nibbles
   // A packet cut short by host_valid falling clears the framing state here
   // and is passed on as an error, so that no reset touches the crossing.
+  // The pins feed this block directly, so a packet is held on the edge that
+  // samples its last nibble and needs no further host_clk edge.
   always_ff @(posedge clk_host or negedge host_rst_n) begin
     if (!host_rst_n) begin
       nibble_count <= '0;
@@ -143,17 +132,17 @@ module host_link (
       held_packet <= '0;
       held_error <= 1'b0;
       held_toggle <= 1'b0;
-    end else if (valid_in) begin
+    end else if (host_valid) begin
       if (nibble_count == 4'd11) begin
         nibble_count <= '0;
         check_sum <= '0;
         held_packet <= packet_shift;
-        held_error <= (check_sum != data_in);
+        held_error <= (check_sum != host_data);
         held_toggle <= ~held_toggle;
       end else begin
         nibble_count <= nibble_count + 4'd1;
-        packet_shift <= {packet_shift[39:0], data_in};
-        check_sum <= check_sum ^ data_in;
+        packet_shift <= {packet_shift[39:0], host_data};
+        check_sum <= check_sum ^ host_data;
       end
     end else if (nibble_count != 4'd0) begin
       nibble_count <= '0;
