@@ -42,14 +42,18 @@ module sensor_input (
   logic                    eof_pending;
   logic                    lost_pending;
   logic                    pixel_event;
+  logic                    pixel_first;
   logic                    eof_event;
+  logic                    eof_slot;
   logic                    write_eof;
   logic                    write_pixel;
   logic                    write_enable;
+  logic                    write_storage;
   logic [ENTRY_BITS-1:0]   write_entry;
   logic [POINTER_BITS-1:0] write_binary;
-  logic [POINTER_BITS-1:0] write_binary_next;
+  logic [POINTER_BITS-1:0] write_binary_step;
   logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] write_gray_step;
   logic [POINTER_BITS-1:0] read_gray_synced;
   logic                    fifo_full;
 
@@ -81,19 +85,29 @@ module sensor_input (
   end
 
   // Detect frame, pixels and frame end
+  // The frame end is taken from pix_fval on the edge that samples it low, so
+  // its entry needs no further pix_clk edge. Only that edge's write enable,
+  // pointer step and flags depend on the pin.
   assign frame_active_next = fval_in & (frame_active | ~fval_last);
   assign pixel_event = frame_active_next & lval_in;
-  assign eof_event = frame_active & ~fval_in;
+  assign eof_event = frame_active & ~pix_fval;
 
-  // Choose the entry; the frame end goes first
-  assign write_eof = (eof_pending | eof_event) & ~fifo_full;
-  assign write_pixel = pixel_event & ~write_eof & ~fifo_full;
-  assign write_enable = write_eof | write_pixel;
+  // Choose the entry; a pending frame end goes first
+  // A pixel sampled on the edge before the frame end goes ahead of it.
+  assign pixel_first = pixel_event & ~eof_pending;
+  assign eof_slot = ~fifo_full & ~pixel_first;
+  assign write_pixel = pixel_first & ~fifo_full;
+  assign write_eof = eof_slot & (eof_pending | eof_event);
+  assign write_enable = write_pixel | write_eof;
 
-  assign write_entry[15:0] = write_eof ? 16'd0 : data_in;
-  assign write_entry[ENTRY_SOF] = write_pixel & ~frame_has_pixel;
-  assign write_entry[ENTRY_SOL] = write_pixel & ~line_has_pixel;
-  assign write_entry[ENTRY_EOF] = write_eof;
+  // Fill the free slot with a frame end whenever no pixel is written
+  // The slot is not yet readable, so the pin only has to advance the pointer.
+  assign write_storage = ~fifo_full;
+
+  assign write_entry[15:0] = pixel_first ? data_in : 16'd0;
+  assign write_entry[ENTRY_SOF] = pixel_first & ~frame_has_pixel;
+  assign write_entry[ENTRY_SOL] = pixel_first & ~line_has_pixel;
+  assign write_entry[ENTRY_EOF] = ~pixel_first;
   assign write_entry[ENTRY_LOST] = lost_pending;
 
   // Track flags until an entry carries them
@@ -105,7 +119,7 @@ module sensor_input (
       eof_pending <= 1'b0;
       lost_pending <= 1'b0;
     end else begin
-      frame_active <= frame_active_next;
+      frame_active <= frame_active_next & pix_fval;
 
       // Mark the starts as taken by lost pixels too
       // A start of frame or line that meets a full FIFO is lost with its
@@ -138,21 +152,23 @@ module sensor_input (
 
   // Write the storage
   always_ff @(posedge clk_pix) begin
-    if (write_enable) begin
+    if (write_storage) begin
       storage[write_binary[INDEX_BITS-1:0]] <= write_entry;
     end
   end
 
   // Advance the write pointer
-  assign write_binary_next = write_binary + POINTER_BITS'(write_enable);
+  // Both pointers are formed one step ahead, so that write_enable only selects.
+  assign write_binary_step = write_binary + POINTER_BITS'(1);
+  assign write_gray_step = write_binary_step ^ (write_binary_step >> 1);
 
   always_ff @(posedge clk_pix or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       write_binary <= '0;
       write_gray <= '0;
-    end else begin
-      write_binary <= write_binary_next;
-      write_gray <= write_binary_next ^ (write_binary_next >> 1);
+    end else if (write_enable) begin
+      write_binary <= write_binary_step;
+      write_gray <= write_gray_step;
     end
   end
 
