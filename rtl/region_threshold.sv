@@ -209,7 +209,6 @@ module region_threshold
       thresholds_valid <= 1'b0;
       alarm_any <= 1'b0;
       alarm_found <= 1'b0;
-      alarm_bits <= '0;
     end else begin
 
       // swap after a scored frame
@@ -232,18 +231,29 @@ module region_threshold
         alarm_found <= 1'b1;
       end
 
-      // An unscored frame clears the alarm bits but leaves alarm_any, which
-      // reports the last complete frame. Unscored complete frames occur
-      // only after an invalidate, so alarm_any is already 0 for them.
       if (thresholds_invalidate) begin
-        alarm_bits <= '0;
         alarm_any <= 1'b0;
-      end else if (end_state == END_IDLE && frame_end_start && !frame_scored) begin
-        alarm_bits <= '0;
-      end else if (end_active && write_stage) begin
-        // shift in from the top, so tile t lands in bit t
-        alarm_bits <= {tile_alarm, alarm_bits[TILES-1:1]};
       end
+    end
+  end
+
+  // Collect the alarm bits
+  // The bits stay through the engine reset, because the result link reads
+  // them while it sends the end-of-frame packet. Every later packet follows
+  // frame-end work of its own, which clears or rewrites all of them.
+  // An unscored frame clears the alarm bits but leaves alarm_any, which
+  // reports the last complete frame. Unscored complete frames occur
+  // only after an invalidate, so alarm_any is already 0 for them.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      alarm_bits <= '0;
+    end else if (thresholds_invalidate) begin
+      alarm_bits <= '0;
+    end else if (end_state == END_IDLE && frame_end_start && !frame_scored) begin
+      alarm_bits <= '0;
+    end else if (end_active && write_stage) begin
+      // shift in from the top, so tile t lands in bit t
+      alarm_bits <= {tile_alarm, alarm_bits[TILES-1:1]};
     end
   end
 

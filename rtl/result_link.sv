@@ -74,7 +74,7 @@ module result_link (
   logic                  line_waiting;
   logic                  choose_readback;
   logic [39:0]           readback_shift;
-  logic [7:0]            offset_low;
+  logic [15:0]           offset_held;
   logic                  next_valid;
   logic [7:0]            next_byte;
   logic                  head_pop;
@@ -218,8 +218,8 @@ module result_link (
           case (byte_index)
             8'd1: next_byte = frame_count;
             8'd2: next_byte = head_data[7:0];
-            8'd3: next_byte = drift_offset[15:8];
-            8'd4: next_byte = offset_low;
+            8'd3: next_byte = offset_held[15:8];
+            8'd4: next_byte = offset_held[7:0];
             default: begin
               next_byte = alarm_byte;
               alarm_advance = 1'b1;
@@ -270,12 +270,14 @@ module result_link (
   end
 
   // Hold packet fields
-  // Read-back data is sampled with the packet's first byte, and the drift
-  // offset low byte with its high byte so that the two halves match.
+  // Read-back data is sampled with the packet's first byte. The drift offset
+  // is sampled when the end-of-frame item arrives, right after the frame's
+  // drift step, because an engine reset clears it while the item waits or
+  // its packet is sent.
   always_ff @(posedge clk_core or negedge result_core_rst_n) begin
     if (!result_core_rst_n) begin
       readback_shift <= '0;
-      offset_low <= '0;
+      offset_held <= '0;
       alarm_index <= '0;
     end else begin
       if (start_readback) begin
@@ -284,8 +286,8 @@ module result_link (
         readback_shift <= {readback_shift[31:0], 8'd0};
       end
 
-      if (step && packet_state == SEND_END && byte_index == 8'd3) begin
-        offset_low <= drift_offset[7:0];
+      if (item_store && item_kind == ITEM_END_OF_FRAME) begin
+        offset_held <= drift_offset;
       end
 
       if (start_end) begin
