@@ -48,6 +48,8 @@ module clocks_resets (
   logic            sensor_rst_n_raw;
   logic            engine_rst_n_raw;
   logic            result_rst_n_raw;
+  logic            result_hold_res;
+  logic            res_rst_n_raw;
 
   // Core clock
   assign clk_core = clk;
@@ -139,6 +141,21 @@ module clocks_resets (
   assign engine_rst_n_raw = rst_n & ~(engine_reset_hold & ~test_mode);
   assign result_rst_n_raw = rst_n & ~(result_reset_hold & ~test_mode);
 
+  // Retime the result link command reset to clk_res
+  // The hold flop changes on any clk edge, so the output registers would be
+  // cleared halfway through a clk_res period. A clk_res copy lets them change
+  // only after a rising edge, as in normal operation. rst_n still clears them
+  // at once.
+  always_ff @(posedge clk_res or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      result_hold_res <= 1'b0;
+    end else begin
+      result_hold_res <= result_reset_hold;
+    end
+  end
+
+  assign res_rst_n_raw = rst_n & ~(result_hold_res & ~test_mode);
+
   // Synchronize each release
   reset_sync u_core_reset (
     .clk       (clk),
@@ -184,7 +201,7 @@ module clocks_resets (
 
   reset_sync u_res_reset (
     .clk       (clk_res),
-    .rst_n_in  (result_rst_n_raw),
+    .rst_n_in  (res_rst_n_raw),
     .test_mode (test_mode),
     .rst_n_out (res_rst_n)
   );
