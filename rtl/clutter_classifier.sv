@@ -215,8 +215,10 @@ module clutter_classifier
   end
 
   // count misses
-  always_ff @(posedge clk_core or negedge engine_rst_n) begin
-    if (!engine_rst_n) begin
+  // The pulse is held through the engine reset, so a miss flagged on the
+  // edge before the reset still reaches the counter.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       glint_miss <= 1'b0;
     end else begin
       glint_miss <= stage_hot && !any_match && all_used;

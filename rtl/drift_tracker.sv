@@ -295,12 +295,14 @@ module drift_tracker
   end
 
   // Spread dropped pixels over single-cycle pulses
+  // The pulses and the pending drops stay through the engine reset, so an
+  // entry taken on the edge before the reset is still counted.
   logic [2:0] drop_increment;
 
   assign drop_increment = {2'b00, drop_pixel} + {2'b00, fifo_take && fifo_lost} + (close_line ? {1'b0, partial_pixels} : 3'd0);
 
-  always_ff @(posedge clk_core or negedge engine_rst_n) begin
-    if (!engine_rst_n) begin
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       drop_pending <= '0;
       count_drop_pixel <= 1'b0;
       count_drop_frame <= 1'b0;
