@@ -37,6 +37,10 @@ module drift_tracker
   output logic [15:0] event_corrected,
   input  logic        event_take,
 
+  // line start taken from the FIFO, ahead of the event register
+  output logic        line_begin,
+  output logic [7:0]  line_begin_y,
+
   // frame control from the model update
   input  logic        frame_start,
   input  logic        drift_start,
@@ -205,6 +209,8 @@ module drift_tracker
   assign drop_pixel = fifo_take && entry_pixel && !keep_pixel;
   assign close_line = abandon || take_end || take_short || (take_start && frame_open) || (take_line && line_taken);
   assign open_line = take_start || start_line;
+  assign line_begin = open_line;
+  assign line_begin_y = next_line[7:0];
 
   // Subtract the drift offset and clamp
   logic signed [17:0] difference;

@@ -20,6 +20,9 @@ module model_update
   input  logic [7:0]                      event_y,
   input  logic [15:0]                     event_corrected,
   output logic                            event_take,
+  input  logic                            line_begin,
+  input  logic [7:0]                      line_begin_y,
+  input  logic                            stream_flush,
 
   // frame control with the drift tracker
   output logic                            frame_start,
@@ -696,21 +699,77 @@ module model_update
   // Complete every line to 80 words at the output
   logic        stream_line_open;
   logic [6:0]  stream_words;
+  logic        engine_running;
+  logic        line_owed;
+  logic        line_orphaned;
+  logic [7:0]  owed_line;
   logic        queue_empty;
   logic [1:0]  head_kind;
   logic        engine_quiet;
   logic        fill_now;
+  logic        header_now;
   logic        transfer;
 
   assign queue_empty = queue_count == 3'd0;
   assign head_kind = queue[queue_read][17:16];
   assign engine_quiet = !line_open && token_valid == '0 && !word_pending;
   assign fill_now = stream_line_open && (queue_empty ? engine_quiet : head_kind != ITEM_WORD);
-  assign item_valid = fill_now || !queue_empty;
-  assign item_kind = fill_now ? ITEM_WORD : head_kind;
-  assign item_data = fill_now ? FILL_WORD : queue[queue_read][15:0];
+  assign header_now = line_orphaned && !stream_line_open;
+  assign item_valid = fill_now || header_now || !queue_empty;
+
+  always_comb begin
+    if (fill_now) begin
+      item_kind = ITEM_WORD;
+      item_data = FILL_WORD;
+    end else if (header_now) begin
+      item_kind = ITEM_LINE;
+      item_data = {8'd0, owed_line};
+    end else begin
+      item_kind = head_kind;
+      item_data = queue[queue_read][15:0];
+    end
+  end
+
   assign transfer = item_valid && item_ready;
-  assign pop_now = transfer && !fill_now;
+  assign pop_now = transfer && !fill_now && !header_now;
+
+  // Mark the engine reset
+  always_ff @(posedge clk_core or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      engine_running <= 1'b0;
+    end else begin
+      engine_running <= 1'b1;
+    end
+  end
+
+  // Track the line whose head has not reached the result link
+  // A line is owed from the edge that takes its first entry until its head
+  // leaves. An engine reset in between clears the head on its way, so the
+  // head is sent from here and the fill below completes the line. A result
+  // link reset drops the claim, because that reset sends no line in progress.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      line_owed <= 1'b0;
+      line_orphaned <= 1'b0;
+      owed_line <= '0;
+    end else if (stream_flush) begin
+      line_owed <= 1'b0;
+      line_orphaned <= 1'b0;
+    end else begin
+      if (line_begin && !line_orphaned) begin
+        line_owed <= 1'b1;
+        owed_line <= line_begin_y;
+      end else if (transfer && item_kind == ITEM_LINE) begin
+        line_owed <= 1'b0;
+      end
+
+      if (transfer && header_now) begin
+        line_orphaned <= 1'b0;
+      end else if (line_owed && !engine_running) begin
+        line_orphaned <= 1'b1;
+      end
+    end
+  end
 
   // The stream count survives an engine reset, so the line the result link has open is still filled to 80 words.
   always_ff @(posedge clk_core or negedge core_rst_n) begin

@@ -78,6 +78,8 @@ module noumea_core
   logic [8:0]  event_x;
   logic [7:0]  event_y;
   logic [15:0] event_corrected;
+  logic        line_begin;
+  logic [7:0]  line_begin_y;
   logic        event_take;
   logic        frame_start;
   logic        drift_start;
@@ -240,6 +242,8 @@ module noumea_core
     .event_y           (event_y),
     .event_corrected   (event_corrected),
     .event_take        (event_take),
+    .line_begin        (line_begin),
+    .line_begin_y      (line_begin_y),
     .frame_start       (frame_start),
     .drift_start       (drift_start),
     .frame_end_finish  (frame_end_finish),
@@ -278,6 +282,9 @@ module noumea_core
     .event_y               (event_y),
     .event_corrected       (event_corrected),
     .event_take            (event_take),
+    .line_begin            (line_begin),
+    .line_begin_y          (line_begin_y),
+    .stream_flush          (readback_flush),
     .frame_start           (frame_start),
     .drift_start           (drift_start),
     .frame_end_finish      (frame_end_finish),
