@@ -37,6 +37,10 @@ module drift_tracker
   output logic [15:0] event_corrected,
   input  logic        event_take,
 
+  // line start taken from the FIFO, ahead of the event register
+  output logic        line_begin,
+  output logic [7:0]  line_begin_y,
+
   // frame control from the model update
   input  logic        frame_start,
   input  logic        drift_start,
@@ -205,6 +209,8 @@ module drift_tracker
   assign drop_pixel = fifo_take && entry_pixel && !keep_pixel;
   assign close_line = abandon || take_end || take_short || (take_start && frame_open) || (take_line && line_taken);
   assign open_line = take_start || start_line;
+  assign line_begin = open_line;
+  assign line_begin_y = next_line[7:0];
 
   // Subtract the drift offset and clamp
   logic signed [17:0] difference;
@@ -295,12 +301,14 @@ module drift_tracker
   end
 
   // Spread dropped pixels over single-cycle pulses
+  // The pulses and the pending drops stay through the engine reset, so an
+  // entry taken on the edge before the reset is still counted.
   logic [2:0] drop_increment;
 
   assign drop_increment = {2'b00, drop_pixel} + {2'b00, fifo_take && fifo_lost} + (close_line ? {1'b0, partial_pixels} : 3'd0);
 
-  always_ff @(posedge clk_core or negedge engine_rst_n) begin
-    if (!engine_rst_n) begin
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       drop_pending <= '0;
       count_drop_pixel <= 1'b0;
       count_drop_frame <= 1'b0;
