@@ -92,6 +92,8 @@ module noumea_tb;
   int errors = 0;
   longint unsigned cycle = 0;
   bit host_clock_stopped = 1'b0;
+  bit pix_clock_stopped = 1'b0;
+  real pix_period = PIX_PERIOD;
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -135,10 +137,10 @@ module noumea_tb;
       begin
         #(0.001 * ((seed * 6037) % 16000) + 0.3);
         forever begin
-          pix_clk = 1'b1;
-          #(PIX_PERIOD / 2.0);
+          pix_clk = !pix_clock_stopped;
+          #(pix_period / 2.0);
           pix_clk = 1'b0;
-          #(PIX_PERIOD / 2.0);
+          #(pix_period / 2.0);
         end
       end
       begin
@@ -563,7 +565,69 @@ module noumea_tb;
     quiet_labels = 0;
   endfunction
 
+  // Phases that judge their own packets keep them here, away from the expected stream.
+  bit own_packets = 1'b0;
+  realtime packet_start_time = 0.0;
+  realtime readback_start_time = 0.0;
+  event line_packet_started;
+  event end_packet_started;
+  int own_line_y [$];
+  int own_line_fills [$];
+  logic [44:0][7:0] own_end_bytes [$];
+  realtime own_end_starts [$];
+  realtime own_end_times [$];
+  int own_labels = 0;
+
+  function automatic void clear_own_packets();
+    own_line_y.delete();
+    own_line_fills.delete();
+    own_end_bytes.delete();
+    own_end_starts.delete();
+    own_end_times.delete();
+  endfunction
+
+  function automatic void keep_own_packet();
+    int labels;
+    int fills;
+    logic [44:0][7:0] bytes;
+
+    if (packet_length == 162) begin
+      labels = 0;
+      fills = 0;
+      for (int i = 2; i < 162; i++) begin
+        for (int half = 0; half < 2; half++) begin
+          if (packet_bytes[i][4 * half +: 3] == 3'd7)
+            fills++;
+          else
+            labels++;
+        end
+      end
+      own_line_y.push_back(int'(packet_bytes[1]));
+      own_line_fills.push_back(fills);
+      own_labels += labels;
+      line_packets++;
+      return;
+    end
+
+    for (int i = 0; i < 45; i++)
+      bytes[i] = packet_bytes[i];
+    own_end_bytes.push_back(bytes);
+    own_end_starts.push_back(packet_start_time);
+    own_end_times.push_back($realtime);
+    end_packets++;
+    frame_end_open = 1'b0;
+    if (packet_bytes[2][0])
+      alarm_expected = packet_bytes[2][3];
+    settle_status_pins(STATUS_SETTLE_NS, 1'b0);
+    note($sformatf("end-of-frame packet: frame number %0d, status 0x%02x, offset %0d", packet_bytes[1], packet_bytes[2],
+                   $signed({packet_bytes[3], packet_bytes[4]})));
+  endfunction
+
   function automatic void handle_packet();
+    if (own_packets && packet_length != 6) begin
+      keep_own_packet();
+      return;
+    end
     case (packet_length)
       162: begin
         if (track_frames)
@@ -576,6 +640,7 @@ module noumea_tb;
           close_frame_labels();
       end
       6: begin
+        readback_start_time = packet_start_time;
         readback_packets++;
         readbacks_since_line++;
         if (hidden_bytes(6) != 0)
@@ -627,6 +692,11 @@ module noumea_tb;
         capture_bytes++;
       if (packet_count == 0) begin
         packet_length = packet_start_length(res_data, mask);
+        packet_start_time = $realtime;
+        if (own_packets && packet_length == 162)
+          ->line_packet_started;
+        if (own_packets && packet_length == 45)
+          ->end_packet_started;
         if (packet_length == 0)
           fail($sformatf("result byte 0x%s does not start a packet (expected %s)", show_byte(res_data, mask),
                          describe_expected()));
@@ -816,6 +886,13 @@ module noumea_tb;
     host_release();
   endtask
 
+  // send a command whose last nibble is sampled at most one host_clk period before target
+  task automatic command_at(input logic [31:0] bits, input realtime target);
+    while ($realtime < target - 13 * HOST_PERIOD)
+      #1ns;
+    command(bits);
+  endtask
+
   task automatic take_readback(input logic [7:0] address, output logic [31:0] value, input real timeout_us = 100.0);
     realtime start;
     start = $realtime;
@@ -880,7 +957,7 @@ module noumea_tb;
     // frame blanking; the edge after this drive samples pix_fval high
     do
       pix_cycle();
-    while (sensor_low_cycles < blank || $realtime - PIX_LAUNCH + PIX_PERIOD < start_after);
+    while (sensor_low_cycles < blank || $realtime - PIX_LAUNCH + pix_period < start_after);
     if (burst_line[0]) begin
       ->burst_event;
       repeat (BURST_BLANK - 1)
