@@ -1810,6 +1810,8 @@ module noumea_tb;
     if (most_readbacks_between_lines > 2)
       fail($sformatf("%0d read-backs between two line packets", most_readbacks_between_lines));
     checkpoint();
+
+    host_clock_stop_phase();
   endtask
 
   // sensor limits
@@ -2236,6 +2238,81 @@ module noumea_tb;
     expect_held(7, 5);
     expect_recovered(8);
     note($sformatf("drift recovery checks: %0d missed", recovery_misses));
+  endtask
+
+  // ------------------------------------------------------------------
+  // pin-level phases that judge their own packets
+
+  // Noumea-TBE interface and behaviour, Host link
+  localparam int HOST_ACTION_CYCLES = 12;
+  localparam int READBACK_LEAVE_CYCLES = 40;
+  localparam real HOST_STOP_NS = 3000.0;
+  // Noumea-TBE interface and behaviour, Memory test
+  localparam int BIST_RUN_CYCLES = 25000;
+
+  // send a packet, then stop host_clk low after the edge that samples its last nibble
+  task automatic host_send_then_stop(input logic [47:0] packet);
+    host_claim();
+    for (int i = 0; i < 12; i++)
+      host_nibble(1'b1, packet[47 - 4 * i -: 4]);
+    @(posedge host_clk);
+    host_clock_stopped = 1'b1;
+    host_last_nibble_time = $realtime;
+    host_last_nibble_cycle = cycle;
+    #(HOST_LAUNCH);
+    host_valid = 1'b0;
+    host_data = 4'd0;
+  endtask
+
+  task automatic restart_host_clock();
+    host_clock_stopped = 1'b0;
+    repeat (2)
+      @(posedge host_clk);
+    host_release();
+  endtask
+
+  task automatic host_clock_stop_phase();
+    logic [31:0] value;
+    realtime sampled;
+    realtime done_time;
+    int cycles;
+
+    // read of ID
+    note("read of ID, host_clk stopped low after the edge that samples the last nibble");
+    host_send_then_stop(host_packet(OP_READ, REG_ID, 32'd0));
+    sampled = host_last_nibble_time;
+    while (readback_addresses.size() == 0 && $realtime - sampled < HOST_STOP_NS)
+      @(posedge res_clk);
+    if (readback_addresses.size() == 0) begin
+      fail($sformatf("host link: no read-back of ID within %0d clk of the edge that samples the read's last nibble, host_clk stopped since; the read must act within %0d clk and its read-back leave within %0d clk more",
+                     cycles_between(sampled, $realtime), HOST_ACTION_CYCLES, READBACK_LEAVE_CYCLES));
+    end else begin
+      cycles = cycles_between(sampled, readback_start_time);
+      note($sformatf("read-back of ID leaves %0d clk after the last nibble, host_clk stopped", cycles));
+      if (cycles > HOST_ACTION_CYCLES + READBACK_LEAVE_CYCLES)
+        fail($sformatf("host link: read-back of ID leaves %0d clk after the edge that samples the read's last nibble, host_clk stopped, more than %0d + %0d",
+                       cycles, HOST_ACTION_CYCLES, READBACK_LEAVE_CYCLES));
+    end
+    restart_host_clock();
+    take_readback(REG_ID, value);
+    if (value !== CHIP_ID)
+      fail($sformatf("read-back of ID with host_clk stopped shows 0x%08x, expected 0x%08x", value, CHIP_ID));
+
+    // memory test command
+    note("memory test command, host_clk stopped low after the edge that samples the last nibble");
+    host_send_then_stop(host_packet(OP_COMMAND, 8'h00, START_BIST));
+    sampled = host_last_nibble_time;
+    bist_requested(STATUS_SETTLE_NS + HOST_ACTION_CYCLES * clk_period);
+    while (bist_run_open && cycles_between(sampled, $realtime) <= HOST_ACTION_CYCLES + BIST_RUN_CYCLES)
+      @(posedge clk);
+    if (bist_run_open)
+      fail($sformatf("host link: no bist_done within %0d clk of the edge that samples a memory test command's last nibble, host_clk stopped since; the command must act within %0d clk and the run end within %0d clk",
+                     cycles_between(sampled, $realtime), HOST_ACTION_CYCLES, BIST_RUN_CYCLES));
+    else
+      note($sformatf("bist_done %0d clk after the command's last nibble, host_clk stopped", cycles_between(sampled, bist_done_time)));
+    restart_host_clock();
+    wait_bist_done(done_time);
+    #1.2us;
   endtask
 
   // ------------------------------------------------------------------
