@@ -1868,6 +1868,8 @@ module noumea_tb;
     note($sformatf("DROP_PIXELS %0d -> %0d", drops_before, drops_after));
     if (drops_after <= drops_before)
       fail("DROP_PIXELS did not count the FIFO overflow");
+
+    pix_clock_stop_phase(2);
   endtask
 
   // FIFO bursts under HOLD, uniform contrast and threshold probe
@@ -2313,6 +2315,63 @@ module noumea_tb;
     restart_host_clock();
     wait_bist_done(done_time);
     #1.2us;
+  endtask
+
+  // Noumea-TBE interface and behaviour, Throughput and latency
+  localparam int FRAME_END_CYCLES = 2000;
+  localparam real PIX_STOP_NS = 30000.0;
+  localparam int PIX_STOP_FRAMES = 2;
+  localparam int RESTART_BLANK = 4;
+
+  // frames whose pix_clk stops low after the edge that samples pix_fval at 0
+  task automatic pix_clock_stop_phase(input int lines);
+    logic [31:0] frames_before;
+    logic [31:0] frames_after;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    realtime stop_time;
+    int ends;
+    int cycles;
+
+    own_packets = 1'b1;
+    clear_own_packets();
+    read_register(REG_FRAME_COUNT, frames_before);
+    read_register(REG_DROP_FRAMES, dropped_before);
+    for (int frame = 0; frame < PIX_STOP_FRAMES; frame++) begin
+      note($sformatf("frame of %0d lines, pix_clk then stopped for %0.0f us", lines, PIX_STOP_NS / 1000.0));
+      send_frame(30 + frame, BASE_FLAT, 0, 21, .lines(lines), .blank(frame == 0 ? MIN_FRAME_BLANK : RESTART_BLANK));
+      ends = own_end_times.size();
+      @(posedge pix_clk);
+      pix_clock_stopped = 1'b1;
+      stop_time = $realtime;
+
+      // wait out the stop, and judge the end-of-frame packet by its last byte
+      while ($realtime - stop_time < PIX_STOP_NS)
+        @(posedge clk);
+      if (own_end_times.size() == ends) begin
+        fail($sformatf("frame end: no end-of-frame packet within %0d clk of the frame's last pixel, pix_clk stopped after the edge that samples pix_fval at 0; the packet must end within %0d clk",
+                       cycles_between(last_pixel_time, $realtime), FRAME_END_CYCLES));
+      end else begin
+        cycles = cycles_between(last_pixel_time, own_end_times[ends]);
+        note($sformatf("end-of-frame packet ends %0d clk after the last pixel", cycles));
+        if (cycles > FRAME_END_CYCLES)
+          fail($sformatf("frame end: end-of-frame packet ends %0d clk after the frame's last pixel, more than %0d",
+                         cycles, FRAME_END_CYCLES));
+      end
+      pix_clock_stopped = 1'b0;
+    end
+
+    // a late frame end of the last frame shows up here
+    #(10us);
+    read_register(REG_FRAME_COUNT, frames_after);
+    read_register(REG_DROP_FRAMES, dropped_after);
+    note($sformatf("FRAME_COUNT %0d -> %0d, DROP_FRAMES %0d -> %0d", frames_before, frames_after, dropped_before, dropped_after));
+    if (dropped_after != dropped_before)
+      fail($sformatf("frame end: DROP_FRAMES %0d -> %0d over %0d frames that each had %0.0f us of blanking, more than the least",
+                     dropped_before, dropped_after, PIX_STOP_FRAMES, PIX_STOP_NS / 1000.0));
+    if (frames_after - frames_before != PIX_STOP_FRAMES)
+      fail($sformatf("frame end: %0d end-of-frame packets for %0d frames", frames_after - frames_before, PIX_STOP_FRAMES));
+    own_packets = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
