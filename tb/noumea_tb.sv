@@ -2240,6 +2240,8 @@ module noumea_tb;
     expect_held(7, 5);
     expect_recovered(8);
     note($sformatf("drift recovery checks: %0d missed", recovery_misses));
+
+    end_packet_reset_phase(0, STEP_COUNTS);
   endtask
 
   // ------------------------------------------------------------------
@@ -2371,6 +2373,90 @@ module noumea_tb;
                      dropped_before, dropped_after, PIX_STOP_FRAMES, PIX_STOP_NS / 1000.0));
     if (frames_after - frames_before != PIX_STOP_FRAMES)
       fail($sformatf("frame end: %0d end-of-frame packets for %0d frames", frames_after - frames_before, PIX_STOP_FRAMES));
+    own_packets = 1'b0;
+  endtask
+
+  // Noumea-TBE interface and behaviour, Result link: every field is the value after the frame's own end-of-frame work
+  localparam int END_RESET_LINES = 2;
+  // The engine reset acts some 10 clk after its last nibble, so the nibble is placed ahead of the
+  // packet's first byte to catch the offset bytes.
+  localparam int END_RESET_CYCLES = -3;
+
+  // frame end as the pins see it, when the sensor driver is at pixel x of the last line
+  function automatic realtime frame_end_ahead(input int x);
+    return $realtime - PIX_LAUNCH + (WIDTH - 1 - x + 3) * pix_period;
+  endfunction
+
+  // Engine reset while an incomplete frame's end-of-frame packet is on the link. A frame of the
+  // same kind just before gives the fields and the packet's delay after the frame end.
+  task automatic end_packet_reset_phase(input int features, input int drift);
+    logic [44:0][7:0] reference;
+    logic [44:0][7:0] received;
+    logic [7:0] expected_byte;
+    realtime frame_end;
+    realtime delay;
+    int reset_cycles;
+    int mismatches;
+    string text;
+
+    own_packets = 1'b1;
+    clear_own_packets();
+    note("engine reset during the end-of-frame packet of an incomplete frame");
+    fork
+      send_frame(90, features, drift, 22, .lines(END_RESET_LINES), .blank(MIN_FRAME_BLANK));
+      begin
+        wait_sensor(END_RESET_LINES - 1, WIDTH - 41);
+        frame_end = frame_end_ahead(WIDTH - 41);
+      end
+    join
+    while (own_end_bytes.size() == 0 && $realtime - frame_end < 20000.0)
+      #100ns;
+    if (own_end_bytes.size() == 0) begin
+      fail("result link: no end-of-frame packet for an incomplete frame");
+      own_packets = 1'b0;
+      return;
+    end
+    reference = own_end_bytes[0];
+    delay = own_end_starts[0] - frame_end;
+    note($sformatf("reference packet: status 0x%02x, offset %0d, first byte %0d clk after the frame end", reference[2],
+                   $signed({reference[3], reference[4]}), cycles_between(frame_end, own_end_starts[0])));
+
+    fork
+      send_frame(91, features, drift, 22, .lines(END_RESET_LINES));
+      begin
+        wait_sensor(END_RESET_LINES - 1, WIDTH - 41);
+        frame_end = frame_end_ahead(WIDTH - 41);
+        command_at(RESET_ENGINE, frame_end + delay + END_RESET_CYCLES * clk_period);
+        after_command_reset(RESET_ENGINE);
+      end
+    join
+    while (own_end_bytes.size() < 2 && $realtime - frame_end < 20000.0)
+      #100ns;
+    expect_alarm_low();
+    if (own_end_bytes.size() < 2) begin
+      fail("result link: no end-of-frame packet for the frame whose packet met the engine reset");
+      own_packets = 1'b0;
+      return;
+    end
+    received = own_end_bytes[1];
+    reset_cycles = int'($floor((host_last_nibble_time - own_end_starts[1]) / clk_period + 0.5));
+    note($sformatf("engine reset's last nibble %0d clk from the end-of-frame packet's first byte", reset_cycles));
+
+    // every field as the frame end left it, the frame number one on
+    mismatches = 0;
+    text = "";
+    for (int i = 0; i < 45; i++) begin
+      expected_byte = (i == 1) ? reference[1] + 8'd1 : reference[i];
+      if (received[i] !== expected_byte) begin
+        mismatches++;
+        text = {text, $sformatf(" byte %0d 0x%02x expected 0x%02x;", i, received[i], expected_byte)};
+      end
+    end
+    if (mismatches != 0)
+      fail($sformatf("result link: end-of-frame packet with an engine reset whose last nibble lands %0d clk from its first byte differs from the frame's end-of-frame work in %0d bytes:%s",
+                     reset_cycles, mismatches, text));
+    else
+      note("end-of-frame packet whole after the engine reset");
     own_packets = 1'b0;
   endtask
 
