@@ -1392,7 +1392,7 @@ module noumea_tb;
 
   // engine reset with a drift offset, first frame cut by a sensor reset, result link reset
   task automatic test_resets_engine();
-    watchdog_us = 7000.0;
+    watchdog_us = 8500.0;
     power_up();
     write_horizon();
 
@@ -1432,6 +1432,8 @@ module noumea_tb;
     send_frame(4, FEATURES_SCENE, 40, 14);
     send_frame(5, FEATURES_SCENE, 40, 14);
     checkpoint();
+
+    first_pixel_reset_phase();
   endtask
 
   // one reset command in mid-line, then again so the next frame starts at the first ready cycle
@@ -2457,6 +2459,118 @@ module noumea_tb;
                      reset_cycles, mismatches, text));
     else
       note("end-of-frame packet whole after the engine reset");
+    own_packets = 1'b0;
+  endtask
+
+  // Noumea-TBE interface and behaviour, Resets
+  localparam real SLOW_PIX_PERIOD = 200.0;
+  localparam int FIRST_PIXEL_RESET_FROM = 8;
+  localparam int FIRST_PIXEL_RESET_TO = 25;
+
+  // sample time of the first pixel of each line, as the pins see it
+  realtime line_first_pixel_time = 0.0;
+  int line_first_pixel_y = -1;
+  bit lval_sampled = 1'b0;
+
+  always @(posedge pix_clk) begin
+    if (pix_fval && pix_lval && !lval_sampled) begin
+      line_first_pixel_time = $realtime;
+      line_first_pixel_y = sensor_y;
+    end
+    lval_sampled = pix_fval && pix_lval;
+  end
+
+  // engine reset 8 to 25 clk after a line's first pixel, at 5 MHz
+  task automatic first_pixel_reset_round(input int frame, input int lines, input int line, input int lead_cycles);
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    realtime first_pixel;
+    int lines_before;
+    int ends_before;
+    int reset_cycles;
+    int dropped;
+    int fills;
+    bit line_sent;
+    bit whole;
+    string seen;
+
+    read_register(REG_DROP_PIXELS, dropped_before);
+    lines_before = own_line_y.size();
+    ends_before = own_end_bytes.size();
+    fork
+      send_frame(frame, BASE_FLAT, 0, 23, .lines(lines));
+      begin
+        // Slow pix_clk to 5 MHz just before the line and back after its fourth pixel, to keep the
+        // run short. The first pixel of line 0 is sampled two edges after pix_fval is, and that of
+        // a later line six edges after the last pixel of the line before is.
+        if (line == 0) begin
+          wait (sensor_low_cycles >= MIN_FRAME_BLANK - 2);
+          pix_period = SLOW_PIX_PERIOD;
+          wait (pix_fval);
+          first_pixel = $realtime - PIX_LAUNCH + 3 * pix_period;
+        end else begin
+          wait_sensor(line - 1, WIDTH - 4);
+          pix_period = SLOW_PIX_PERIOD;
+          wait_sensor(line - 1, WIDTH - 1);
+          first_pixel = $realtime - PIX_LAUNCH + 6 * pix_period;
+        end
+        command_at(RESET_ENGINE, first_pixel + lead_cycles * clk_period);
+        reset_cycles = cycles_between(line_first_pixel_time, host_last_nibble_time);
+        note($sformatf("engine reset %0d clk after the first pixel of line %0d of frame %0d", reset_cycles,
+                       line_first_pixel_y, frame));
+        if (line_first_pixel_y != line || reset_cycles < FIRST_PIXEL_RESET_FROM || reset_cycles > FIRST_PIXEL_RESET_TO)
+          fail($sformatf("engine reset %0d clk after the first pixel of line %0d, planned %0d to %0d clk after that of line %0d",
+                         reset_cycles, line_first_pixel_y, FIRST_PIXEL_RESET_FROM, FIRST_PIXEL_RESET_TO, line));
+        wait_sensor(line, 3);
+        pix_period = PIX_PERIOD;
+        after_command_reset(RESET_ENGINE);
+      end
+    join
+    #(10us);
+    read_register(REG_DROP_PIXELS, dropped_after);
+    dropped = int'(dropped_after - dropped_before);
+
+    // packets of the line that met the reset, and of the frame
+    line_sent = 1'b0;
+    fills = 0;
+    seen = "";
+    for (int i = lines_before; i < own_line_y.size(); i++) begin
+      seen = {seen, $sformatf(" %0d", own_line_y[i])};
+      if (own_line_y[i] == line) begin
+        line_sent = 1'b1;
+        fills = own_line_fills[i];
+      end
+    end
+    whole = line == 0 && own_line_y.size() - lines_before == lines && own_end_bytes.size() - ends_before == 1;
+    note($sformatf("frame %0d: line packets%s, %0d end-of-frame packets, DROP_PIXELS +%0d", frame,
+                   seen == "" ? " none" : seen, own_end_bytes.size() - ends_before, dropped));
+
+    // the pixel is either taken and its line filled with code 7, or it comes after the reset
+    if (whole) begin
+      if (dropped != 0)
+        fail($sformatf("resets: frame %0d taken whole after an engine reset at its first pixel, yet DROP_PIXELS +%0d",
+                       frame, dropped));
+    end else if (line_sent) begin
+      if (fills != WIDTH || dropped != (lines - line) * WIDTH)
+        fail($sformatf("resets: code-7 fill of line %0d after an engine reset %0d clk after its first pixel has %0d labels of code 7 and DROP_PIXELS +%0d, expected %0d and +%0d",
+                       line, reset_cycles, fills, dropped, WIDTH, (lines - line) * WIDTH));
+    end else if (line == 0) begin
+      fail($sformatf("resets: engine reset %0d clk after the first pixel of frame %0d gave neither the frame whole nor a code-7 fill of line 0 (line packets:%s, DROP_PIXELS +%0d of %0d pixels)",
+                     reset_cycles, frame, seen == "" ? " none" : seen, dropped, lines * WIDTH));
+    end else if (dropped != (lines - line) * WIDTH) begin
+      fail($sformatf("resets: engine reset %0d clk after the first pixel of line %0d: no packet for the line, and DROP_PIXELS +%0d of its %0d pixels, so a pixel was taken without a code-7 fill",
+                     reset_cycles, line, dropped, (lines - line) * WIDTH));
+    end
+  endtask
+
+  task automatic first_pixel_reset_phase();
+    own_packets = 1'b1;
+    clear_own_packets();
+    note("engine resets at the first pixel of a line, pix_clk at 5 MHz");
+    first_pixel_reset_round(50, 3, 0, 12);
+    first_pixel_reset_round(51, 3, 2, 16);
+    first_pixel_reset_round(52, 3, 0, 19);
+    first_pixel_reset_round(53, 3, 2, 24);
     own_packets = 1'b0;
   endtask
 
