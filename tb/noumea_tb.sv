@@ -1434,6 +1434,7 @@ module noumea_tb;
     checkpoint();
 
     first_pixel_reset_phase();
+    result_cut_phase();
   endtask
 
   // one reset command in mid-line, then again so the next frame starts at the first ready cycle
@@ -2571,6 +2572,64 @@ module noumea_tb;
     first_pixel_reset_round(51, 3, 2, 16);
     first_pixel_reset_round(52, 3, 0, 19);
     first_pixel_reset_round(53, 3, 2, 24);
+    own_packets = 1'b0;
+  endtask
+
+  // Result pins against the res_clk rise before them, from rst_n onwards while armed. The check
+  // also covers a result link reset, which the pin timing check above leaves out.
+  // Noumea-TBE interface and behaviour, Result link: a quarter period after each rising res_clk edge
+  localparam real RESULT_CHANGE_TOLERANCE_NS = 0.05;
+  bit cut_timing_armed = 1'b0;
+  int cut_timing_changes = 0;
+  int cut_timing_errors = 0;
+
+  always @(res_data or res_valid) begin
+    if (cut_timing_armed && rst_n) begin
+      cut_timing_changes++;
+      if ($realtime - result_rise_time > clk_period / 2.0 + RESULT_CHANGE_TOLERANCE_NS
+          || $realtime - result_rise_time < clk_period / 2.0 - RESULT_CHANGE_TOLERANCE_NS) begin
+        cut_timing_errors++;
+        if (cut_timing_errors <= 4)
+          fail($sformatf("result link: res_valid %b res_data 0x%02x changed %0.3f ns after a rising res_clk edge, %0.3f ns after the last command nibble; expected a quarter period, %0.3f ns",
+                         res_valid, res_data, $realtime - result_rise_time, $realtime - host_last_nibble_time,
+                         clk_period / 2.0));
+      end
+    end
+  end
+
+  localparam int CUT_RESETS = 8;
+
+  // result link resets, each a little after a line packet's first byte
+  task automatic result_cut_phase();
+    int resets;
+
+    own_packets = 1'b1;
+    clear_own_packets();
+    note($sformatf("%0d result link resets during line packets, pixels at 60 MHz", CUT_RESETS));
+    cut_timing_errors = 0;
+    cut_timing_changes = 0;
+    resets = 0;
+    @(posedge res_clk);
+    cut_timing_armed = 1'b1;
+    fork
+      send_frame(60, BASE_FLAT, 0, 24, .lines(2 * CUT_RESETS + 2), .blank(MIN_FRAME_BLANK));
+      begin
+        while (resets < CUT_RESETS) begin
+          @(line_packet_started);
+
+          // spread the resets over both clk edges of a clk_res cycle
+          repeat (random_range(0, 3))
+            @(posedge host_clk);
+          command(RESET_RESULT);
+          after_command_reset(RESET_RESULT);
+          resets++;
+          note($sformatf("result link reset %0d in line %0d", resets, sensor_y));
+        end
+      end
+    join
+    #(20us);
+    cut_timing_armed = 1'b0;
+    note($sformatf("%0d result pin changes checked against res_clk, %0d late or early", cut_timing_changes, cut_timing_errors));
     own_packets = 1'b0;
   endtask
 
