@@ -1435,6 +1435,7 @@ module noumea_tb;
 
     first_pixel_reset_phase();
     result_cut_phase();
+    count_reset_phase();
   endtask
 
   // one reset command in mid-line, then again so the next frame starts at the first ready cycle
@@ -2630,6 +2631,71 @@ module noumea_tb;
     #(20us);
     cut_timing_armed = 1'b0;
     note($sformatf("%0d result pin changes checked against res_clk, %0d late or early", cut_timing_changes, cut_timing_errors));
+    own_packets = 1'b0;
+  endtask
+
+  // Noumea-TBE interface and behaviour, Registers: every FIFO entry taken is counted
+  int sensor_entries = 0;
+  bit fval_sampled = 1'b0;
+
+  always @(posedge pix_clk) begin
+    if (rst_n && pix_fval && pix_lval)
+      sensor_entries++;
+    if (rst_n && fval_sampled && !pix_fval)
+      sensor_entries++;
+    fval_sampled = pix_fval;
+  end
+
+  localparam int COUNT_LINES = 4;
+
+  // engine resets among flowing entries, then PIXELS_TAKEN and DROP_PIXELS once all is idle
+  task automatic count_reset_round(input int frame, input int reset_line, input int short_line, input string what);
+    logic [31:0] taken_before;
+    logic [31:0] taken_after;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    int entries;
+    int labels;
+    int taken;
+    int dropped;
+
+    read_register(REG_PIXELS_TAKEN, taken_before);
+    read_register(REG_DROP_PIXELS, dropped_before);
+    entries = sensor_entries;
+    labels = own_labels;
+    fork
+      send_frame(frame, BASE_FLAT, 0, 25, .lines(COUNT_LINES), .short_line(short_line), .short_length(101));
+      begin
+        wait_sensor(reset_line, random_range(40, 280));
+        note($sformatf("engine reset in line %0d of frame %0d, %s", sensor_y, frame, what));
+        command(RESET_ENGINE);
+        after_command_reset(RESET_ENGINE);
+      end
+    join
+    send_frame(frame + 1, BASE_FLAT, 0, 25, .lines(COUNT_LINES));
+    #(10us);
+    read_register(REG_PIXELS_TAKEN, taken_after);
+    read_register(REG_DROP_PIXELS, dropped_after);
+    entries = sensor_entries - entries;
+    labels = own_labels - labels;
+    taken = int'(taken_after - taken_before);
+    dropped = int'(dropped_after - dropped_before);
+    note($sformatf("%0d entries sent, PIXELS_TAKEN +%0d, DROP_PIXELS +%0d, %0d labelled pixels", entries, taken, dropped,
+                   labels));
+    if (taken != entries)
+      fail($sformatf("registers: PIXELS_TAKEN +%0d over two frames with an engine reset %s, where the pins sent %0d FIFO entries",
+                     taken, what, entries));
+    if (short_line >= 0 && entries - labels - 2 != dropped)
+      fail($sformatf("registers: DROP_PIXELS +%0d over two frames with an engine reset %s, where the pins sent %0d FIFO entries, %0d pixels were labelled and 2 entries were frame ends",
+                     dropped, what, entries, labels));
+  endtask
+
+  task automatic count_reset_phase();
+    own_packets = 1'b1;
+    clear_own_packets();
+    note("engine resets among flowing sensor entries");
+    count_reset_round(70, 2, -1, "in mid-line");
+    count_reset_round(72, 3, 1, "while the frame cut by a short line is dropped");
     own_packets = 1'b0;
   endtask
 
