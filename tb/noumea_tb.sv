@@ -569,8 +569,7 @@ module noumea_tb;
   bit own_packets = 1'b0;
   realtime packet_start_time = 0.0;
   realtime readback_start_time = 0.0;
-  event line_packet_started;
-  event end_packet_started;
+  int line_packets_started = 0;
   int own_line_y [$];
   int own_line_fills [$];
   logic [44:0][7:0] own_end_bytes [$];
@@ -693,10 +692,8 @@ module noumea_tb;
       if (packet_count == 0) begin
         packet_length = packet_start_length(res_data, mask);
         packet_start_time = $realtime;
-        if (own_packets && packet_length == 162)
-          ->line_packet_started;
-        if (own_packets && packet_length == 45)
-          ->end_packet_started;
+        if (packet_length == 162)
+          line_packets_started++;
         if (packet_length == 0)
           fail($sformatf("result byte 0x%s does not start a packet (expected %s)", show_byte(res_data, mask),
                          describe_expected()));
@@ -2251,6 +2248,15 @@ module noumea_tb;
   // ------------------------------------------------------------------
   // pin-level phases that judge their own packets
 
+  // Like wait_sensor, returning just after the drive of pixel x of line y. Each wait on the
+  // sensor position adds a trigger that every simulation step evaluates, so the phases poll.
+  task automatic poll_sensor(input int y, input int x);
+    while (!(sensor_y > y || (sensor_y == y && sensor_x >= x))) begin
+      @(posedge pix_clk);
+      #(PIX_LAUNCH + 0.01);
+    end
+  endtask
+
   // Noumea-TBE interface and behaviour, Host link
   localparam int HOST_ACTION_CYCLES = 12;
   localparam int READBACK_LEAVE_CYCLES = 40;
@@ -2409,7 +2415,7 @@ module noumea_tb;
     fork
       send_frame(90, features, drift, 22, .lines(END_RESET_LINES), .blank(MIN_FRAME_BLANK));
       begin
-        wait_sensor(END_RESET_LINES - 1, WIDTH - 41);
+        poll_sensor(END_RESET_LINES - 1, WIDTH - 41);
         frame_end = frame_end_ahead(WIDTH - 41);
       end
     join
@@ -2428,7 +2434,7 @@ module noumea_tb;
     fork
       send_frame(91, features, drift, 22, .lines(END_RESET_LINES));
       begin
-        wait_sensor(END_RESET_LINES - 1, WIDTH - 41);
+        poll_sensor(END_RESET_LINES - 1, WIDTH - 41);
         frame_end = frame_end_ahead(WIDTH - 41);
         command_at(RESET_ENGINE, frame_end + delay + END_RESET_CYCLES * clk_period);
         after_command_reset(RESET_ENGINE);
@@ -2503,17 +2509,21 @@ module noumea_tb;
       send_frame(frame, BASE_FLAT, 0, 23, .lines(lines));
       begin
         // Slow pix_clk to 5 MHz just before the line and back after its fourth pixel, to keep the
-        // run short. The first pixel of line 0 is sampled two edges after pix_fval is, and that of
-        // a later line six edges after the last pixel of the line before is.
+        // run short. The first pixel of line 0 is sampled two edges after the one that samples
+        // pix_fval high, and that of a later line six edges after the last pixel of the line before
+        // is driven.
         if (line == 0) begin
-          wait (sensor_low_cycles >= MIN_FRAME_BLANK - 2);
+          while (sensor_low_cycles < MIN_FRAME_BLANK - 2)
+            @(posedge pix_clk);
           pix_period = SLOW_PIX_PERIOD;
-          wait (pix_fval);
-          first_pixel = $realtime - PIX_LAUNCH + 3 * pix_period;
+          do
+            @(posedge pix_clk);
+          while (!pix_fval);
+          first_pixel = $realtime + 2 * pix_period;
         end else begin
-          wait_sensor(line - 1, WIDTH - 4);
+          poll_sensor(line - 1, WIDTH - 4);
           pix_period = SLOW_PIX_PERIOD;
-          wait_sensor(line - 1, WIDTH - 1);
+          poll_sensor(line - 1, WIDTH - 1);
           first_pixel = $realtime - PIX_LAUNCH + 6 * pix_period;
         end
         command_at(RESET_ENGINE, first_pixel + lead_cycles * clk_period);
@@ -2523,7 +2533,7 @@ module noumea_tb;
         if (line_first_pixel_y != line || reset_cycles < FIRST_PIXEL_RESET_FROM || reset_cycles > FIRST_PIXEL_RESET_TO)
           fail($sformatf("engine reset %0d clk after the first pixel of line %0d, planned %0d to %0d clk after that of line %0d",
                          reset_cycles, line_first_pixel_y, FIRST_PIXEL_RESET_FROM, FIRST_PIXEL_RESET_TO, line));
-        wait_sensor(line, 3);
+        poll_sensor(line, 3);
         pix_period = PIX_PERIOD;
         after_command_reset(RESET_ENGINE);
       end
@@ -2603,6 +2613,7 @@ module noumea_tb;
   // result link resets, each a little after a line packet's first byte
   task automatic result_cut_phase();
     int resets;
+    int started;
 
     own_packets = 1'b1;
     clear_own_packets();
@@ -2616,7 +2627,9 @@ module noumea_tb;
       send_frame(60, BASE_FLAT, 0, 24, .lines(2 * CUT_RESETS + 2), .blank(MIN_FRAME_BLANK));
       begin
         while (resets < CUT_RESETS) begin
-          @(line_packet_started);
+          started = line_packets_started;
+          while (line_packets_started == started)
+            @(posedge res_clk);
 
           // spread the resets over both clk edges of a clk_res cycle
           repeat (random_range(0, 3))
@@ -2666,7 +2679,7 @@ module noumea_tb;
     fork
       send_frame(frame, BASE_FLAT, 0, 25, .lines(COUNT_LINES), .short_line(short_line), .short_length(101));
       begin
-        wait_sensor(reset_line, random_range(40, 280));
+        poll_sensor(reset_line, random_range(40, 280));
         note($sformatf("engine reset in line %0d of frame %0d, %s", sensor_y, frame, what));
         command(RESET_ENGINE);
         after_command_reset(RESET_ENGINE);
