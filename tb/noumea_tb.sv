@@ -92,6 +92,8 @@ module noumea_tb;
   int errors = 0;
   longint unsigned cycle = 0;
   bit host_clock_stopped = 1'b0;
+  bit pix_clock_stopped = 1'b0;
+  real pix_period = PIX_PERIOD;
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -135,10 +137,10 @@ module noumea_tb;
       begin
         #(0.001 * ((seed * 6037) % 16000) + 0.3);
         forever begin
-          pix_clk = 1'b1;
-          #(PIX_PERIOD / 2.0);
+          pix_clk = !pix_clock_stopped;
+          #(pix_period / 2.0);
           pix_clk = 1'b0;
-          #(PIX_PERIOD / 2.0);
+          #(pix_period / 2.0);
         end
       end
       begin
@@ -563,7 +565,68 @@ module noumea_tb;
     quiet_labels = 0;
   endfunction
 
+  // Phases that judge their own packets keep them here, away from the expected stream.
+  bit own_packets = 1'b0;
+  realtime packet_start_time = 0.0;
+  realtime readback_start_time = 0.0;
+  int line_packets_started = 0;
+  int own_line_y [$];
+  int own_line_fills [$];
+  logic [44:0][7:0] own_end_bytes [$];
+  realtime own_end_starts [$];
+  realtime own_end_times [$];
+  int own_labels = 0;
+
+  function automatic void clear_own_packets();
+    own_line_y.delete();
+    own_line_fills.delete();
+    own_end_bytes.delete();
+    own_end_starts.delete();
+    own_end_times.delete();
+  endfunction
+
+  function automatic void keep_own_packet();
+    int labels;
+    int fills;
+    logic [44:0][7:0] bytes;
+
+    if (packet_length == 162) begin
+      labels = 0;
+      fills = 0;
+      for (int i = 2; i < 162; i++) begin
+        for (int half = 0; half < 2; half++) begin
+          if (packet_bytes[i][4 * half +: 3] == 3'd7)
+            fills++;
+          else
+            labels++;
+        end
+      end
+      own_line_y.push_back(int'(packet_bytes[1]));
+      own_line_fills.push_back(fills);
+      own_labels += labels;
+      line_packets++;
+      return;
+    end
+
+    for (int i = 0; i < 45; i++)
+      bytes[i] = packet_bytes[i];
+    own_end_bytes.push_back(bytes);
+    own_end_starts.push_back(packet_start_time);
+    own_end_times.push_back($realtime);
+    end_packets++;
+    frame_end_open = 1'b0;
+    if (packet_bytes[2][0])
+      alarm_expected = packet_bytes[2][3];
+    settle_status_pins(STATUS_SETTLE_NS, 1'b0);
+    note($sformatf("end-of-frame packet: frame number %0d, status 0x%02x, offset %0d", packet_bytes[1], packet_bytes[2],
+                   $signed({packet_bytes[3], packet_bytes[4]})));
+  endfunction
+
   function automatic void handle_packet();
+    if (own_packets && packet_length != 6) begin
+      keep_own_packet();
+      return;
+    end
     case (packet_length)
       162: begin
         if (track_frames)
@@ -576,6 +639,7 @@ module noumea_tb;
           close_frame_labels();
       end
       6: begin
+        readback_start_time = packet_start_time;
         readback_packets++;
         readbacks_since_line++;
         if (hidden_bytes(6) != 0)
@@ -627,6 +691,9 @@ module noumea_tb;
         capture_bytes++;
       if (packet_count == 0) begin
         packet_length = packet_start_length(res_data, mask);
+        packet_start_time = $realtime;
+        if (packet_length == 162)
+          line_packets_started++;
         if (packet_length == 0)
           fail($sformatf("result byte 0x%s does not start a packet (expected %s)", show_byte(res_data, mask),
                          describe_expected()));
@@ -816,6 +883,13 @@ module noumea_tb;
     host_release();
   endtask
 
+  // send a command whose last nibble is sampled at most one host_clk period before target
+  task automatic command_at(input logic [31:0] bits, input realtime target);
+    while ($realtime < target - 13 * HOST_PERIOD)
+      #1ns;
+    command(bits);
+  endtask
+
   task automatic take_readback(input logic [7:0] address, output logic [31:0] value, input real timeout_us = 100.0);
     realtime start;
     start = $realtime;
@@ -880,7 +954,7 @@ module noumea_tb;
     // frame blanking; the edge after this drive samples pix_fval high
     do
       pix_cycle();
-    while (sensor_low_cycles < blank || $realtime - PIX_LAUNCH + PIX_PERIOD < start_after);
+    while (sensor_low_cycles < blank || $realtime - PIX_LAUNCH + pix_period < start_after);
     if (burst_line[0]) begin
       ->burst_event;
       repeat (BURST_BLANK - 1)
@@ -1315,7 +1389,7 @@ module noumea_tb;
 
   // engine reset with a drift offset, first frame cut by a sensor reset, result link reset
   task automatic test_resets_engine();
-    watchdog_us = 7000.0;
+    watchdog_us = 8500.0;
     power_up();
     write_horizon();
 
@@ -1355,6 +1429,10 @@ module noumea_tb;
     send_frame(4, FEATURES_SCENE, 40, 14);
     send_frame(5, FEATURES_SCENE, 40, 14);
     checkpoint();
+
+    first_pixel_reset_phase();
+    result_cut_phase();
+    count_reset_phase();
   endtask
 
   // one reset command in mid-line, then again so the next frame starts at the first ready cycle
@@ -1733,6 +1811,8 @@ module noumea_tb;
     if (most_readbacks_between_lines > 2)
       fail($sformatf("%0d read-backs between two line packets", most_readbacks_between_lines));
     checkpoint();
+
+    host_clock_stop_phase();
   endtask
 
   // sensor limits
@@ -1789,6 +1869,8 @@ module noumea_tb;
     note($sformatf("DROP_PIXELS %0d -> %0d", drops_before, drops_after));
     if (drops_after <= drops_before)
       fail("DROP_PIXELS did not count the FIFO overflow");
+
+    pix_clock_stop_phase(2);
   endtask
 
   // FIFO bursts under HOLD, uniform contrast and threshold probe
@@ -2159,6 +2241,475 @@ module noumea_tb;
     expect_held(7, 5);
     expect_recovered(8);
     note($sformatf("drift recovery checks: %0d missed", recovery_misses));
+
+    end_packet_reset_phase(0, STEP_COUNTS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // pin-level phases that judge their own packets
+
+  // Like wait_sensor, returning just after the drive of pixel x of line y. Each wait on the
+  // sensor position adds a trigger that every simulation step evaluates, so the phases poll.
+  task automatic poll_sensor(input int y, input int x);
+    while (!(sensor_y > y || (sensor_y == y && sensor_x >= x))) begin
+      @(posedge pix_clk);
+      #(PIX_LAUNCH + 0.01);
+    end
+  endtask
+
+  // Noumea-TBE interface and behaviour, Host link
+  localparam int HOST_ACTION_CYCLES = 12;
+  localparam int READBACK_LEAVE_CYCLES = 40;
+  localparam real HOST_STOP_NS = 3000.0;
+  // Noumea-TBE interface and behaviour, Memory test
+  localparam int BIST_RUN_CYCLES = 25000;
+
+  // send a packet, then stop host_clk low after the edge that samples its last nibble
+  task automatic host_send_then_stop(input logic [47:0] packet);
+    host_claim();
+    for (int i = 0; i < 12; i++)
+      host_nibble(1'b1, packet[47 - 4 * i -: 4]);
+    @(posedge host_clk);
+    host_clock_stopped = 1'b1;
+    host_last_nibble_time = $realtime;
+    host_last_nibble_cycle = cycle;
+    #(HOST_LAUNCH);
+    host_valid = 1'b0;
+    host_data = 4'd0;
+  endtask
+
+  task automatic restart_host_clock();
+    host_clock_stopped = 1'b0;
+    repeat (2)
+      @(posedge host_clk);
+    host_release();
+  endtask
+
+  task automatic host_clock_stop_phase();
+    logic [31:0] value;
+    realtime sampled;
+    realtime done_time;
+    int cycles;
+
+    // read of ID
+    note("read of ID, host_clk stopped low after the edge that samples the last nibble");
+    host_send_then_stop(host_packet(OP_READ, REG_ID, 32'd0));
+    sampled = host_last_nibble_time;
+    while (readback_addresses.size() == 0 && $realtime - sampled < HOST_STOP_NS)
+      @(posedge res_clk);
+    if (readback_addresses.size() == 0) begin
+      fail($sformatf("host link: no read-back of ID within %0d clk of the edge that samples the read's last nibble, host_clk stopped since; the read must act within %0d clk and its read-back leave within %0d clk more",
+                     cycles_between(sampled, $realtime), HOST_ACTION_CYCLES, READBACK_LEAVE_CYCLES));
+    end else begin
+      cycles = cycles_between(sampled, readback_start_time);
+      note($sformatf("read-back of ID leaves %0d clk after the last nibble, host_clk stopped", cycles));
+      if (cycles > HOST_ACTION_CYCLES + READBACK_LEAVE_CYCLES)
+        fail($sformatf("host link: read-back of ID leaves %0d clk after the edge that samples the read's last nibble, host_clk stopped, more than %0d + %0d",
+                       cycles, HOST_ACTION_CYCLES, READBACK_LEAVE_CYCLES));
+    end
+    restart_host_clock();
+    take_readback(REG_ID, value);
+    if (value !== CHIP_ID)
+      fail($sformatf("read-back of ID with host_clk stopped shows 0x%08x, expected 0x%08x", value, CHIP_ID));
+
+    // memory test command
+    note("memory test command, host_clk stopped low after the edge that samples the last nibble");
+    host_send_then_stop(host_packet(OP_COMMAND, 8'h00, START_BIST));
+    sampled = host_last_nibble_time;
+    bist_requested(STATUS_SETTLE_NS + HOST_ACTION_CYCLES * clk_period);
+    while (bist_run_open && cycles_between(sampled, $realtime) <= HOST_ACTION_CYCLES + BIST_RUN_CYCLES)
+      @(posedge clk);
+    if (bist_run_open)
+      fail($sformatf("host link: no bist_done within %0d clk of the edge that samples a memory test command's last nibble, host_clk stopped since; the command must act within %0d clk and the run end within %0d clk",
+                     cycles_between(sampled, $realtime), HOST_ACTION_CYCLES, BIST_RUN_CYCLES));
+    else
+      note($sformatf("bist_done %0d clk after the command's last nibble, host_clk stopped", cycles_between(sampled, bist_done_time)));
+    restart_host_clock();
+    wait_bist_done(done_time);
+    #1.2us;
+  endtask
+
+  // Noumea-TBE interface and behaviour, Throughput and latency
+  localparam int FRAME_END_CYCLES = 2000;
+  localparam real PIX_STOP_NS = 30000.0;
+  localparam int PIX_STOP_FRAMES = 2;
+  localparam int RESTART_BLANK = 4;
+
+  // frames whose pix_clk stops low after the edge that samples pix_fval at 0
+  task automatic pix_clock_stop_phase(input int lines);
+    logic [31:0] frames_before;
+    logic [31:0] frames_after;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    realtime stop_time;
+    int ends;
+    int cycles;
+
+    own_packets = 1'b1;
+    clear_own_packets();
+    read_register(REG_FRAME_COUNT, frames_before);
+    read_register(REG_DROP_FRAMES, dropped_before);
+    for (int frame = 0; frame < PIX_STOP_FRAMES; frame++) begin
+      note($sformatf("frame of %0d lines, pix_clk then stopped for %0.0f us", lines, PIX_STOP_NS / 1000.0));
+      send_frame(30 + frame, BASE_FLAT, 0, 21, .lines(lines), .blank(frame == 0 ? MIN_FRAME_BLANK : RESTART_BLANK));
+      ends = own_end_times.size();
+      @(posedge pix_clk);
+      pix_clock_stopped = 1'b1;
+      stop_time = $realtime;
+
+      // wait out the stop, and judge the end-of-frame packet by its last byte
+      while ($realtime - stop_time < PIX_STOP_NS)
+        @(posedge clk);
+      if (own_end_times.size() == ends) begin
+        fail($sformatf("frame end: no end-of-frame packet within %0d clk of the frame's last pixel, pix_clk stopped after the edge that samples pix_fval at 0; the packet must end within %0d clk",
+                       cycles_between(last_pixel_time, $realtime), FRAME_END_CYCLES));
+      end else begin
+        cycles = cycles_between(last_pixel_time, own_end_times[ends]);
+        note($sformatf("end-of-frame packet ends %0d clk after the last pixel", cycles));
+        if (cycles > FRAME_END_CYCLES)
+          fail($sformatf("frame end: end-of-frame packet ends %0d clk after the frame's last pixel, more than %0d",
+                         cycles, FRAME_END_CYCLES));
+      end
+      pix_clock_stopped = 1'b0;
+    end
+
+    // a late frame end of the last frame shows up here
+    #(10us);
+    read_register(REG_FRAME_COUNT, frames_after);
+    read_register(REG_DROP_FRAMES, dropped_after);
+    note($sformatf("FRAME_COUNT %0d -> %0d, DROP_FRAMES %0d -> %0d", frames_before, frames_after, dropped_before, dropped_after));
+    if (dropped_after != dropped_before)
+      fail($sformatf("frame end: DROP_FRAMES %0d -> %0d over %0d frames that each had %0.0f us of blanking, more than the least",
+                     dropped_before, dropped_after, PIX_STOP_FRAMES, PIX_STOP_NS / 1000.0));
+    if (frames_after - frames_before != PIX_STOP_FRAMES)
+      fail($sformatf("frame end: %0d end-of-frame packets for %0d frames", frames_after - frames_before, PIX_STOP_FRAMES));
+    own_packets = 1'b0;
+  endtask
+
+  // Noumea-TBE interface and behaviour, Result link: every field is the value after the frame's own end-of-frame work
+  localparam int END_RESET_LINES = 2;
+  // The engine reset acts some 10 clk after its last nibble, so the nibble is placed ahead of the
+  // packet's first byte to catch the offset bytes.
+  localparam int END_RESET_CYCLES = -3;
+
+  // frame end as the pins see it, when the sensor driver is at pixel x of the last line
+  function automatic realtime frame_end_ahead(input int x);
+    return $realtime - PIX_LAUNCH + (WIDTH - 1 - x + 3) * pix_period;
+  endfunction
+
+  // Engine reset while an incomplete frame's end-of-frame packet is on the link. A frame of the
+  // same kind just before gives the fields and the packet's delay after the frame end.
+  task automatic end_packet_reset_phase(input int features, input int drift);
+    logic [44:0][7:0] reference;
+    logic [44:0][7:0] received;
+    logic [7:0] expected_byte;
+    realtime frame_end;
+    realtime delay;
+    int reset_cycles;
+    int mismatches;
+    string text;
+
+    own_packets = 1'b1;
+    clear_own_packets();
+    note("engine reset during the end-of-frame packet of an incomplete frame");
+    fork
+      send_frame(90, features, drift, 22, .lines(END_RESET_LINES), .blank(MIN_FRAME_BLANK));
+      begin
+        poll_sensor(END_RESET_LINES - 1, WIDTH - 41);
+        frame_end = frame_end_ahead(WIDTH - 41);
+      end
+    join
+    while (own_end_bytes.size() == 0 && $realtime - frame_end < 20000.0)
+      #100ns;
+    if (own_end_bytes.size() == 0) begin
+      fail("result link: no end-of-frame packet for an incomplete frame");
+      own_packets = 1'b0;
+      return;
+    end
+    reference = own_end_bytes[0];
+    delay = own_end_starts[0] - frame_end;
+    note($sformatf("reference packet: status 0x%02x, offset %0d, first byte %0d clk after the frame end", reference[2],
+                   $signed({reference[3], reference[4]}), cycles_between(frame_end, own_end_starts[0])));
+
+    fork
+      send_frame(91, features, drift, 22, .lines(END_RESET_LINES));
+      begin
+        poll_sensor(END_RESET_LINES - 1, WIDTH - 41);
+        frame_end = frame_end_ahead(WIDTH - 41);
+        command_at(RESET_ENGINE, frame_end + delay + END_RESET_CYCLES * clk_period);
+        after_command_reset(RESET_ENGINE);
+      end
+    join
+    while (own_end_bytes.size() < 2 && $realtime - frame_end < 20000.0)
+      #100ns;
+    expect_alarm_low();
+    if (own_end_bytes.size() < 2) begin
+      fail("result link: no end-of-frame packet for the frame whose packet met the engine reset");
+      own_packets = 1'b0;
+      return;
+    end
+    received = own_end_bytes[1];
+    reset_cycles = int'($floor((host_last_nibble_time - own_end_starts[1]) / clk_period + 0.5));
+    note($sformatf("engine reset's last nibble %0d clk from the end-of-frame packet's first byte", reset_cycles));
+
+    // every field as the frame end left it, the frame number one on
+    mismatches = 0;
+    text = "";
+    for (int i = 0; i < 45; i++) begin
+      expected_byte = (i == 1) ? reference[1] + 8'd1 : reference[i];
+      if (received[i] !== expected_byte) begin
+        mismatches++;
+        text = {text, $sformatf(" byte %0d 0x%02x expected 0x%02x;", i, received[i], expected_byte)};
+      end
+    end
+    if (mismatches != 0)
+      fail($sformatf("result link: end-of-frame packet with an engine reset whose last nibble lands %0d clk from its first byte differs from the frame's end-of-frame work in %0d bytes:%s",
+                     reset_cycles, mismatches, text));
+    else
+      note("end-of-frame packet whole after the engine reset");
+    own_packets = 1'b0;
+  endtask
+
+  // Noumea-TBE interface and behaviour, Resets
+  localparam real SLOW_PIX_PERIOD = 200.0;
+  localparam int FIRST_PIXEL_RESET_FROM = 8;
+  localparam int FIRST_PIXEL_RESET_TO = 25;
+
+  // sample time of the first pixel of each line, as the pins see it
+  realtime line_first_pixel_time = 0.0;
+  int line_first_pixel_y = -1;
+  bit lval_sampled = 1'b0;
+
+  always @(posedge pix_clk) begin
+    if (pix_fval && pix_lval && !lval_sampled) begin
+      line_first_pixel_time = $realtime;
+      line_first_pixel_y = sensor_y;
+    end
+    lval_sampled = pix_fval && pix_lval;
+  end
+
+  // engine reset 8 to 25 clk after a line's first pixel, at 5 MHz
+  task automatic first_pixel_reset_round(input int frame, input int lines, input int line, input int lead_cycles);
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    realtime first_pixel;
+    int lines_before;
+    int ends_before;
+    int reset_cycles;
+    int dropped;
+    int fills;
+    bit line_sent;
+    bit whole;
+    string seen;
+
+    read_register(REG_DROP_PIXELS, dropped_before);
+    lines_before = own_line_y.size();
+    ends_before = own_end_bytes.size();
+    fork
+      send_frame(frame, BASE_FLAT, 0, 23, .lines(lines));
+      begin
+        // Slow pix_clk to 5 MHz just before the line and back after its fourth pixel, to keep the
+        // run short. The first pixel of line 0 is sampled two edges after the one that samples
+        // pix_fval high, and that of a later line six edges after the last pixel of the line before
+        // is driven.
+        if (line == 0) begin
+          while (sensor_low_cycles < MIN_FRAME_BLANK - 2)
+            @(posedge pix_clk);
+          pix_period = SLOW_PIX_PERIOD;
+          do
+            @(posedge pix_clk);
+          while (!pix_fval);
+          first_pixel = $realtime + 2 * pix_period;
+        end else begin
+          poll_sensor(line - 1, WIDTH - 4);
+          pix_period = SLOW_PIX_PERIOD;
+          poll_sensor(line - 1, WIDTH - 1);
+          first_pixel = $realtime - PIX_LAUNCH + 6 * pix_period;
+        end
+        command_at(RESET_ENGINE, first_pixel + lead_cycles * clk_period);
+        reset_cycles = cycles_between(line_first_pixel_time, host_last_nibble_time);
+        note($sformatf("engine reset %0d clk after the first pixel of line %0d of frame %0d", reset_cycles,
+                       line_first_pixel_y, frame));
+        if (line_first_pixel_y != line || reset_cycles < FIRST_PIXEL_RESET_FROM || reset_cycles > FIRST_PIXEL_RESET_TO)
+          fail($sformatf("engine reset %0d clk after the first pixel of line %0d, planned %0d to %0d clk after that of line %0d",
+                         reset_cycles, line_first_pixel_y, FIRST_PIXEL_RESET_FROM, FIRST_PIXEL_RESET_TO, line));
+        poll_sensor(line, 3);
+        pix_period = PIX_PERIOD;
+        after_command_reset(RESET_ENGINE);
+      end
+    join
+    #(10us);
+    read_register(REG_DROP_PIXELS, dropped_after);
+    dropped = int'(dropped_after - dropped_before);
+
+    // packets of the line that met the reset, and of the frame
+    line_sent = 1'b0;
+    fills = 0;
+    seen = "";
+    for (int i = lines_before; i < own_line_y.size(); i++) begin
+      seen = {seen, $sformatf(" %0d", own_line_y[i])};
+      if (own_line_y[i] == line) begin
+        line_sent = 1'b1;
+        fills = own_line_fills[i];
+      end
+    end
+    whole = line == 0 && own_line_y.size() - lines_before == lines && own_end_bytes.size() - ends_before == 1;
+    note($sformatf("frame %0d: line packets%s, %0d end-of-frame packets, DROP_PIXELS +%0d", frame,
+                   seen == "" ? " none" : seen, own_end_bytes.size() - ends_before, dropped));
+
+    // the pixel is either taken and its line filled with code 7, or it comes after the reset
+    if (whole) begin
+      if (dropped != 0)
+        fail($sformatf("resets: frame %0d taken whole after an engine reset at its first pixel, yet DROP_PIXELS +%0d",
+                       frame, dropped));
+    end else if (line_sent) begin
+      if (fills != WIDTH || dropped != (lines - line) * WIDTH)
+        fail($sformatf("resets: code-7 fill of line %0d after an engine reset %0d clk after its first pixel has %0d labels of code 7 and DROP_PIXELS +%0d, expected %0d and +%0d",
+                       line, reset_cycles, fills, dropped, WIDTH, (lines - line) * WIDTH));
+    end else if (line == 0) begin
+      fail($sformatf("resets: engine reset %0d clk after the first pixel of frame %0d gave neither the frame whole nor a code-7 fill of line 0 (line packets:%s, DROP_PIXELS +%0d of %0d pixels)",
+                     reset_cycles, frame, seen == "" ? " none" : seen, dropped, lines * WIDTH));
+    end else if (dropped != (lines - line) * WIDTH) begin
+      fail($sformatf("resets: engine reset %0d clk after the first pixel of line %0d: no packet for the line, and DROP_PIXELS +%0d of its %0d pixels, so a pixel was taken without a code-7 fill",
+                     reset_cycles, line, dropped, (lines - line) * WIDTH));
+    end
+  endtask
+
+  task automatic first_pixel_reset_phase();
+    own_packets = 1'b1;
+    clear_own_packets();
+    note("engine resets at the first pixel of a line, pix_clk at 5 MHz");
+    first_pixel_reset_round(50, 3, 0, 12);
+    first_pixel_reset_round(51, 3, 2, 16);
+    first_pixel_reset_round(52, 3, 0, 19);
+    first_pixel_reset_round(53, 3, 2, 24);
+    own_packets = 1'b0;
+  endtask
+
+  // Result pins against the res_clk rise before them, from rst_n onwards while armed. The check
+  // also covers a result link reset, which the pin timing check above leaves out.
+  // Noumea-TBE interface and behaviour, Result link: a quarter period after each rising res_clk edge
+  localparam real RESULT_CHANGE_TOLERANCE_NS = 0.05;
+  bit cut_timing_armed = 1'b0;
+  int cut_timing_changes = 0;
+  int cut_timing_errors = 0;
+
+  always @(res_data or res_valid) begin
+    if (cut_timing_armed && rst_n) begin
+      cut_timing_changes++;
+      if ($realtime - result_rise_time > clk_period / 2.0 + RESULT_CHANGE_TOLERANCE_NS
+          || $realtime - result_rise_time < clk_period / 2.0 - RESULT_CHANGE_TOLERANCE_NS) begin
+        cut_timing_errors++;
+        if (cut_timing_errors <= 4)
+          fail($sformatf("result link: res_valid %b res_data 0x%02x changed %0.3f ns after a rising res_clk edge, %0.3f ns after the last command nibble; expected a quarter period, %0.3f ns",
+                         res_valid, res_data, $realtime - result_rise_time, $realtime - host_last_nibble_time,
+                         clk_period / 2.0));
+      end
+    end
+  end
+
+  localparam int CUT_RESETS = 8;
+
+  // result link resets, each a little after a line packet's first byte
+  task automatic result_cut_phase();
+    int resets;
+    int started;
+
+    own_packets = 1'b1;
+    clear_own_packets();
+    note($sformatf("%0d result link resets during line packets, pixels at 60 MHz", CUT_RESETS));
+    cut_timing_errors = 0;
+    cut_timing_changes = 0;
+    resets = 0;
+    @(posedge res_clk);
+    cut_timing_armed = 1'b1;
+    fork
+      send_frame(60, BASE_FLAT, 0, 24, .lines(2 * CUT_RESETS + 2), .blank(MIN_FRAME_BLANK));
+      begin
+        while (resets < CUT_RESETS) begin
+          started = line_packets_started;
+          while (line_packets_started == started)
+            @(posedge res_clk);
+
+          // spread the resets over both clk edges of a clk_res cycle
+          repeat (random_range(0, 3))
+            @(posedge host_clk);
+          command(RESET_RESULT);
+          after_command_reset(RESET_RESULT);
+          resets++;
+          note($sformatf("result link reset %0d in line %0d", resets, sensor_y));
+        end
+      end
+    join
+    #(20us);
+    cut_timing_armed = 1'b0;
+    note($sformatf("%0d result pin changes checked against res_clk, %0d late or early", cut_timing_changes, cut_timing_errors));
+    own_packets = 1'b0;
+  endtask
+
+  // Noumea-TBE interface and behaviour, Registers: every FIFO entry taken is counted
+  int sensor_entries = 0;
+  bit fval_sampled = 1'b0;
+
+  always @(posedge pix_clk) begin
+    if (rst_n && pix_fval && pix_lval)
+      sensor_entries++;
+    if (rst_n && fval_sampled && !pix_fval)
+      sensor_entries++;
+    fval_sampled = pix_fval;
+  end
+
+  localparam int COUNT_LINES = 4;
+
+  // engine resets among flowing entries, then PIXELS_TAKEN and DROP_PIXELS once all is idle
+  task automatic count_reset_round(input int frame, input int reset_line, input int short_line, input string what);
+    logic [31:0] taken_before;
+    logic [31:0] taken_after;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    int entries;
+    int labels;
+    int taken;
+    int dropped;
+
+    read_register(REG_PIXELS_TAKEN, taken_before);
+    read_register(REG_DROP_PIXELS, dropped_before);
+    entries = sensor_entries;
+    labels = own_labels;
+    fork
+      send_frame(frame, BASE_FLAT, 0, 25, .lines(COUNT_LINES), .short_line(short_line), .short_length(101));
+      begin
+        poll_sensor(reset_line, random_range(40, 280));
+        note($sformatf("engine reset in line %0d of frame %0d, %s", sensor_y, frame, what));
+        command(RESET_ENGINE);
+        after_command_reset(RESET_ENGINE);
+      end
+    join
+    send_frame(frame + 1, BASE_FLAT, 0, 25, .lines(COUNT_LINES));
+    #(10us);
+    read_register(REG_PIXELS_TAKEN, taken_after);
+    read_register(REG_DROP_PIXELS, dropped_after);
+    entries = sensor_entries - entries;
+    labels = own_labels - labels;
+    taken = int'(taken_after - taken_before);
+    dropped = int'(dropped_after - dropped_before);
+    note($sformatf("%0d entries sent, PIXELS_TAKEN +%0d, DROP_PIXELS +%0d, %0d labelled pixels", entries, taken, dropped,
+                   labels));
+    if (taken != entries)
+      fail($sformatf("registers: PIXELS_TAKEN +%0d over two frames with an engine reset %s, where the pins sent %0d FIFO entries",
+                     taken, what, entries));
+    if (short_line >= 0 && entries - labels - 2 != dropped)
+      fail($sformatf("registers: DROP_PIXELS +%0d over two frames with an engine reset %s, where the pins sent %0d FIFO entries, %0d pixels were labelled and 2 entries were frame ends",
+                     dropped, what, entries, labels));
+  endtask
+
+  task automatic count_reset_phase();
+    own_packets = 1'b1;
+    clear_own_packets();
+    note("engine resets among flowing sensor entries");
+    count_reset_round(70, 2, -1, "in mid-line");
+    count_reset_round(72, 3, 1, "while the frame cut by a short line is dropped");
+    own_packets = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
