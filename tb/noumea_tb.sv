@@ -2497,6 +2497,8 @@ module noumea_tb;
     int ends_before;
     int reset_cycles;
     int dropped;
+    int taken;
+    int taken_limit;
     int fills;
     bit line_sent;
     bit whole;
@@ -2563,9 +2565,15 @@ module noumea_tb;
         fail($sformatf("resets: frame %0d taken whole after an engine reset at its first pixel, yet DROP_PIXELS +%0d",
                        frame, dropped));
     end else if (line_sent) begin
-      if (fills != WIDTH || dropped != (lines - line) * WIDTH)
-        fail($sformatf("resets: code-7 fill of line %0d after an engine reset %0d clk after its first pixel has %0d labels of code 7 and DROP_PIXELS +%0d, expected %0d and +%0d",
-                       line, reset_cycles, fills, dropped, WIDTH, (lines - line) * WIDTH));
+      // Pixels taken before the reset are discarded with the engine's pipeline and not counted
+      // (Noumea-TBE interface and behaviour, Registers), so at least the first pixel is missing
+      // from DROP_PIXELS, and at most those sampled until the command acted 12 clk after its nibble.
+      taken = (lines - line) * WIDTH - dropped;
+      taken_limit = 1 + int'($floor((reset_cycles + 12) * clk_period / SLOW_PIX_PERIOD));
+      if (fills != WIDTH || taken < 1 || taken > taken_limit)
+        fail($sformatf("resets: code-7 fill of line %0d after an engine reset %0d clk after its first pixel has %0d labels of code 7 and DROP_PIXELS +%0d, expected %0d and +%0d to +%0d",
+                       line, reset_cycles, fills, dropped, WIDTH, (lines - line) * WIDTH - taken_limit,
+                       (lines - line) * WIDTH - 1));
     end else if (line == 0) begin
       fail($sformatf("resets: engine reset %0d clk after the first pixel of frame %0d gave neither the frame whole nor a code-7 fill of line 0 (line packets:%s, DROP_PIXELS +%0d of %0d pixels)",
                      reset_cycles, frame, seen == "" ? " none" : seen, dropped, lines * WIDTH));
