@@ -43,7 +43,10 @@ puts "constraints: $sdc"
 # The bank is linked as its netlist, so no timing view of it is read.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_corner [string map {m40C m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+# Read the standard cells from the flow platform's Liberty, the revision that
+# sign-off and the flow's repairs time with. The kit's own copy is a later
+# revision whose gates are 2 to 3% slower, and would judge another library.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_[dict get $io_corners $role].lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_$sram_corner.lib
