@@ -386,8 +386,9 @@ recovery rule on from reset. A host that writes ``DRIFT_CFG`` with bits
 needs to know the release reads ``DRIFT_CFG`` after reset. When status bit 4
 of the end-of-frame packet stays set frame after frame, the scene is split
 in a way that neither rule mends (an intruder under which the sensor
-drifted, or one that arrived while the model was still settling), and an
-engine reset clears it in one frame.
+drifted, or one that arrived while the model was still settling). An engine
+reset mends it: bit 4 is still set in the initializing frame after the
+reset, and clears in the next.
 
 Open items
 ----------

@@ -128,6 +128,8 @@ A pixel is taken on a rising ``pix_clk`` edge at which ``pix_fval`` and
 ``pix_lval`` are both 1. The first pixel after ``pix_fval`` rises starts the
 frame; the first pixel after each rise of ``pix_lval`` starts a line (the
 first line too). The frame ends when ``pix_fval`` is sampled 0 after being 1.
+A ``pix_fval`` pulse with no pixel starts no frame and gets no packet. Its
+end-of-frame entry is taken and dropped.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +151,10 @@ first line too). The frame ends when ``pix_fval`` is sampled 0 after being 1.
 
 Pixels enter a 32-entry asynchronous FIFO with their start-of-frame and
 start-of-line flags. The end of the frame enters the FIFO as an end-of-frame
-entry of its own. An entry that meets a full FIFO is lost, and the next entry
-written carries a lost flag. The engine counts the lost flag as one event in
+entry of its own. A pixel that meets a full FIFO is lost, and the next entry
+written carries a lost flag. An end-of-frame entry that meets a full FIFO is
+not lost. It is written, with the lost flag if pixels were lost, as soon as
+there is room. The engine counts the lost flag as one event in
 ``DROP_PIXELS``, abandons the open frame, and then takes the entry as usual:
 a start of frame starts a new frame, and any other entry is dropped until the
 next start of frame. Positions therefore never slip after an overflow.
@@ -180,7 +184,8 @@ FIFO. The pixels of the new frame do wait behind the fill, so the FIFO can
 overflow, and the new frame is then abandoned in turn at its lost entry.
 
 Every word whose four pixels were taken is scored and written back, also in
-a frame that is abandoned later.
+a frame that is abandoned later, unless an engine reset discards it
+(Resets).
 
 A start of frame that reaches the engine while the frame-end work of the last
 frame is still running means the blanking was too short. That frame is
@@ -234,7 +239,8 @@ is dropped and counted in ``HOST_ERRORS``.
 Packets are acted on in arrival order. A packet's action happens within 12
 ``clk`` cycles after the ``host_clk`` edge that samples its last nibble. Up to
 eight read requests can wait for the result link; a ninth that finds the
-queue full is dropped and counted in ``HOST_ERRORS``.
+queue full is dropped and counted in ``HOST_ERRORS``. Read requests
+discarded by a result link reset are not counted.
 
 Registers
 ---------
@@ -297,7 +303,7 @@ written. ``CONTROL.HOLD`` acts at once.
      - ``FRAME_COUNT``
      - RO
      - 0
-     - end-of-frame packets sent
+     - end-of-frame packets sent whole; a packet cut by a result link reset is not counted
    * - 0x41
      - ``DRIFT_OFFSET``
      - RO
@@ -317,7 +323,10 @@ written. ``CONTROL.HOLD`` acts at once.
      - ``DROP_PIXELS``
      - RO
      - 0
-     - pixels dropped by the engine, and overflow events
+     - pixels dropped by the engine, and overflow events; the incomplete
+       group of four of a line closed by a short line, a start of frame, a
+       lost entry, a sensor path reset or a memory test request counts too,
+       and no pixel that an engine reset discards counts
    * - 0x45
      - ``DROP_FRAMES``
      - RO
@@ -376,13 +385,15 @@ may have gaps with ``res_valid`` low, and packets never interleave.
      - 0x52, register address, data bits 31:24, 23:16, 15:8, 7:0; the data is the register's value when the packet's first byte is sent; an unknown address reads 0
 
 End-of-frame status byte: [0] frame complete, [1] model valid, [2]
-thresholds valid, [3] some tile alarm, [4] drift offset held. Every field
+thresholds valid, [3] some tile alarm, [4] drift offset held. Bits 3 and 4
+are 0 when bit 0 is 0. Every field
 is the value after the frame's own end-of-frame work: the drift offset is the
 one that the next frame will use.
 
 Every line of 0 <= y <= 255 that the engine takes gets a line packet, in
 order. Every frame that reaches its end-of-frame entry gets an end-of-frame
-packet after its last line packet, complete or not; the alarm bits and the
+packet after its last line packet, complete or not, unless an engine reset
+ends its frame-end work; the alarm bits and the
 offset of a frame that is not complete are 0 and the current offset. At a
 packet boundary a waiting read-back goes first, then the line and
 end-of-frame stream. Between two line packets at most one read-back is sent
@@ -526,7 +537,8 @@ frame ends, the offset moves by the first rule that applies:
 3. Otherwise the offset is held: the last offset change becomes 0 and the
    end-of-frame status bit 4 is set. Bit 4 is clear when either rule
    applied, even where the offset could not move (L of 0, or the offset at
-   its clamp).
+   its clamp). An initializing frame gathers no counts, so it is held: bit 4
+   is set.
 
 Under the first two rules, with the mean truncated toward zero:
 
@@ -557,8 +569,9 @@ window around it holds too few pixels. Sky is left out of the recovery
 rule, because moving cloud spreads its residuals, and glint blobs count
 against it as pixels outside the window.
 
-Recovery from a uniform step. Take a settled scene (the residuals' mean
-near 0, variance codes at ``VAR_MIN``, pixel noise within plus or minus
+Recovery from a uniform step. Take a settled scene (unchanged for at least
+8 frames since the model became valid, the residuals' mean near 0, variance
+codes at ``VAR_MIN``, pixel noise within plus or minus
 8 K SIGMA[``VAR_MIN``] - 8 counts, with K = ``K_SIGMA``, no sky and no
 glint), W of at least K SIGMA[``VAR_MIN``], and a step of S counts on every
 pixel in every complete frame from frame 1 on. Each frame then moves the
@@ -569,7 +582,8 @@ labelled 0 or 1 again by frame
     F = 2 + ceil(max(0, abs(S) + 8 - 8 K SIGMA[``VAR_MIN``]) / L),
 
 with L = min(``STEP_LIMIT``, 16 W). The 8 counts allow for the model mean's
-16-count steps. With the reset configuration (K 3, ``VAR_MIN`` 2,
+16-count steps. The 8 frames let the means shed the first frame's noise.
+With fewer, the share at frame F can be near 98%. With the reset configuration (K 3, ``VAR_MIN`` 2,
 ``STEP_LIMIT`` 64, W 6) a step of -200 counts gives
 F = 2 + ceil(160 / 64) = 5, and the noise bound is 40 counts. A step that
 starts in mid-frame adds one frame. With ``STEP_LIMIT`` 0 the offset never
@@ -622,7 +636,9 @@ The lowest matching tracker takes x0 = min(x0, x), x1 = max(x1, x), y1 = y.
 With no match the lowest invalid tracker starts a box (x, x, y, y); with none
 free, the miss is counted in ``GLINT_STATUS``. Trackers gather in every frame
 with a valid model. When any frame ends (its end-of-frame entry), the boxes
-become the last frame's blobs and the trackers are cleared. A pixel is in a
+become the last frame's blobs and the trackers are cleared. A frame abandoned
+before its end-of-frame entry leaves the last frame's blobs as they are. Its
+trackers are cleared at the next start of frame. A pixel is in a
 glint blob when x0 <= x <= x1 and y0 <= y <= y1 of some last-frame blob. Last
 frame's blobs are cleared when the model becomes initializing.
 
@@ -651,7 +667,8 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The engine takes one FIFO entry in every ``clk`` cycle in which the FIFO
-output holds one, ``HOLD`` and a full label queue aside. The last byte of a
+output holds one, ``HOLD``, a full label queue and an active result link
+reset aside. The last byte of a
 frame's end-of-frame packet leaves the pins at most 2,000 ``clk`` cycles after
 the frame's last pixel is sampled at the pins.
 
@@ -670,7 +687,7 @@ Resets
      - ``rst_n`` low
      - everything
      - 400 ns with ``clk``, ``host_clk`` and ``pix_clk`` running
-     - each domain from the third rising edge of its clock after ``rst_n`` rises
+     - each domain from the third rising edge of its clock after ``rst_n`` rises; the sensor input samples ``pix_fval`` from the third edge, and a frame is taken when ``pix_fval`` is sampled 0 on that edge or later and then 1
    * - sensor path
      - command bit 0
      - pixel capture, sensor FIFO (both ends), engine input position
@@ -701,8 +718,8 @@ counters survive the command resets.
 A sensor path or engine reset abandons the open frame at once, and the engine
 then drops entries until a start of frame. The pixels of a frame cut by the
 reset produce no further line packet except the code-7 fill of the line in
-progress, which is sent right after the reset. The engine reset also abandons
-the open frame. A result link reset cuts a packet in progress; the line in
+progress, which is sent right after the reset. An engine reset discards the
+words in the engine's pipeline. Their labels are sent as code 7 in the fill. A result link reset cuts a packet in progress; the line in
 progress is not sent, and its labels are discarded until the next line
 starts.
 
@@ -765,6 +782,8 @@ Requests that meet
      - all act in the same cycle
    * - engine reset during a BIST run
      - the run completes; the model stays initializing
+   * - engine reset during frame-end work
+     - the frame-end work ends without its end-of-frame packet; ``BACKGROUND_COUNT`` and the ``alarm`` pin may already show the frame
    * - ``HOLD`` set during a frame
      - entries queue in the FIFO; overflow loses pixels and the frame is then not complete
    * - start of frame during frame-end work

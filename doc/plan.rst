@@ -249,10 +249,8 @@ running through a result link reset.
 
 ``clk_res`` is created on the output of ``u_res_mux`` (a gate after the
 register), never on the divider's own output. The output delays of
-``res_data*`` and ``res_valid`` count from ``clk_res_pin``. OpenSTA refuses an
-output delay against a clock defined on the same port, so the budget of
-``res_clk`` itself is written against ``clk_res``. It times no path, since the
-port is in ``clk_res_pin``'s network.
+``res_data*`` and ``res_valid`` count from ``clk_res_pin``. ``res_clk`` has no
+output delay in func and bist, because it is the others' reference.
 
 Clock tree
 ~~~~~~~~~~
