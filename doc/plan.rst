@@ -968,7 +968,8 @@ pixels score as background (review row R29). A uniform sensor step larger
 than the background band therefore takes every pixel out of its band at
 once, the offset is held, and the labels stay 2 or 3 until an engine reset.
 Release 1.2 adds a recovery rule (Noumea-TBE interface and behaviour, Drift
-tracker) and is built as an ECO on release 1.1's routed database.
+tracker) and six repairs at the pins, and is laid out anew by release 1.1's
+flow.
 
 Choice of the rule
 ~~~~~~~~~~~~~~~~~~
@@ -1026,59 +1027,56 @@ at 438 of the 2,000 cycles. One pixel per clock is unchanged.
      - 12
      - ``DRIFT_CFG`` bits 31:28, and the host packet bits that carry them
 
-The ECO
-~~~~~~~
+Repairs at the pins
+~~~~~~~~~~~~~~~~~~~
 
-The frozen RTL, bench, model, constraints and flow scripts stay as release
-1.1 has them, so that make still builds release 1.1's database. The change
-is three patches in eco/ (RTL, model, bench), which make applies to a copy
-in build/eco. The copy is synthesized exactly as release 1.1 was, and the
-ECO stage then changes release 1.1's routed database:
+Six faults of release 1.1's RTL are repaired in release 1.2. Each was found
+by driving the chip at its pins, and each has a testbench check that fails
+on the RTL before the repair.
 
-1. Yosys compares the frozen and the patched RTL register by register
-   (equiv_make and equiv_simple on both, flattened without mapping). The
-   registers that it cannot prove equal are the changed ones.
-2. The data pin of each changed register, and every pin of each new flop,
-   takes its logic from the patched netlist. A gate whose whole structure
-   already exists in the frozen netlist, and is still in the database, is
-   reused; every other gate is copied. Registers keep their names, matched
-   by the net that they drive where synthesis renamed the flop.
-3. The old logic that now drives nothing is removed.
-4. New cells start at the mean place of what they connect to, and are
-   legalized into free sites with every start cell locked.
-5. New flops are scan flops. Each takes the nearest leaf of its siblings'
-   clock tree that has room under the fanout limit of 8, or a new leaf
-   buffer, a copy of a sibling leaf's buffer. A new leaf hangs on a parent
-   net of that tree with room whose driver lies within 150 um of its flops,
-   or else on a new parent buffer: a copy of the nearest parent net's
-   buffer at its place, hung on a new branch buffer, a copy of that
-   buffer's own driver at its place, on the net above. New leaves so sit at
-   the depth of the tree's other leaves, by their parents' drivers, and no
-   net of the tree takes more than 8 loads. They are stitched into a chain in one run for each clock
-   tree, between two flops of that tree, so no lockup latch is needed, in a
-   chain that stays within 1,700 flops.
-6. The nets whose pins changed are routed again on Metal2 to Metal5, with
-   the antenna repair of the routing stage.
+.. list-table::
+   :header-rows: 1
 
-Three func repair rounds (release 1.1's func round without its clock
-moves, which would rename its stages), each after the first on the one
-before's extracted routes, release 1.1's shift round, its final stage, fill
-and the GDS with seal ring follow. The func rounds hold the wires of the
-clock tree's nets (those that drive a clock buffer) FIXED through their
-routes, so that the routes do not move them. The ECO has its own sign-off
-configuration, signoff/noumea_eco.toml, with the chip's limits, the patched
-copy as its design, the patched synthesis as files.synth, a [frozen] table
-that starts at release 1.1's final database, and goals on the cells added,
-the cells moved and the nets routed again.
+   * - fault
+     - repair
+     - flops
+   * - a host packet acts only at the next ``host_clk`` edge
+     - ``u_host`` frames packets from the pins directly, so a packet is held
+       on the edge that samples its last nibble
+     - -5
+   * - the end-of-frame entry waits for the next ``pix_clk`` edge
+     - ``u_sensor`` takes the frame end from ``pix_fval`` on the edge that
+       samples it low, and writes a frame end into the free FIFO slot in
+       every cycle without a pixel, so that the pin only advances the
+       pointer
+     - 0
+   * - an engine reset zeroes the rest of an end-of-frame packet
+     - the alarm bits are cleared by ``rst_n`` only, and ``u_result`` holds
+       the offset from the moment the end-of-frame item arrives
+     - +8
+   * - an engine reset at a line's first pixel loses the line's packet
+     - ``u_update`` keeps the number of a line whose head has not reached
+       the result link, and sends the head itself if an engine reset
+       clears it on the way; the fill then completes the line
+     - +11
+   * - a result link reset changes the outputs half a ``clk_res`` period
+       early
+     - the command reset asserts from a ``clk_res`` copy of its hold
+     - +1
+   * - an engine reset loses counter pulses and pending drops
+     - those registers, and the glint miss pulse, are cleared by ``rst_n``
+       only
+     - 0
 
-Synthesis can also fold a frozen register into a constant (``DRIFT_CFG``
-bits 31:28 in release 1.1) or recode a changed unit's state machine, which
-the RTL comparison does not see. A flop whose structure differs is
-therefore also taken as changed when it reads a new flop or lies in a unit
-whose existing registers changed. Synthesis buffers are not copied: their
-loads take the buffered net, and the repair rounds buffer it again where a
-limit needs it.
+Layout
+~~~~~~
 
-The estimate before the next run, from steps 1 and 2: 230 changed register
-pins (226 in ``u_drift``, 4 in ``u_host``), 239 new flops, 4,756 gates to
-copy (1,601 synthesis buffers left out) and 232 frozen gates reused.
+Release 1.2 was first built as an ECO on release 1.1's routed database
+(run record Release 1.2: the drift recovery ECO). That ECO already routed
+9,626 nets again, against its goal of at most 10,000, and the repairs
+change five more units, so release 1.2 is now synthesized and laid out
+from its own sources like release 1.1, with the floorplan, clock
+structure and stages of release 1.1. The ECO's patches, stage and sign-off
+configuration (``eco/``, ``flow/noumea_eco``, ``signoff/noumea_eco.toml``)
+stay in the tree for reference and run at commit a97eba2, whose sources
+they patch.
