@@ -134,21 +134,32 @@ proc pad_net {block port pin} {
 
 # Find the group that captures host_data
 # Each chain starts on a flop of that group, so that the scan input is
-# timed against its own clock in every mode.
+# timed against its own clock in every mode. The host receiver's framing
+# logic takes the pin directly, so the search walks through gates, nearest
+# first, to the first flop.
 set pending [list [pad_net $block "host_data\[0\]" p2c]]
+set visited [dict create]
 set head_group ""
 while {$head_group eq "" && [llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
       continue
     }
     if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
       set head_group [[lindex [clock_source [[$inst findITerm CLK] getNet]] 0] getName]
-    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm X] getNet]
+      break
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
     }
   }
 }
