@@ -93,41 +93,6 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 -buf_list {sg1
   -macro_clustering_size 2 -macro_clustering_max_diameter 200 \
   -distance_between_buffers 400 -apply_ndr none
 
-# Remove the clock cells that the tree builder cloned and left without loads
-# It can clone a clock gate or mux below a root for its sink clusters and
-# then give the clone no sink (CTS-0041), which leaves a gate that drives
-# nothing and a second BIST gate for the balance stage to find.
-set dangling {}
-foreach inst [$block getInsts] {
-  if {![string match clone_* [$inst getName]]} {
-    continue
-  }
-  set loads 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-    }
-  }
-  if {$loads == 0} {
-    lappend dangling $inst
-  }
-}
-foreach inst $dangling {
-  puts "cts: removed [$inst getName], a clone without loads"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    $iterm disconnect
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-    }
-  }
-  odb::dbInst_destroy $inst
-}
-
 # Repair the clock nets and legalize
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -314,6 +279,41 @@ foreach net [$block getNets] {
 }
 global_connect
 detailed_placement -max_displacement {1000 700}
+
+# Remove the clock cells that the tree builder cloned and left without loads
+# The builder can clone a clock gate or mux for one sink, a lockup latch,
+# which then moves to a leaf of its own tree above. The clone is left
+# driving nothing, and the balance stage would find a second BIST gate.
+set dangling {}
+foreach inst [$block getInsts] {
+  if {![string match clone_* [$inst getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$loads == 0} {
+    lappend dangling $inst
+  }
+}
+foreach inst $dangling {
+  puts "cts: removed [$inst getName], a clone without loads"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    $iterm disconnect
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
