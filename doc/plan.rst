@@ -1046,9 +1046,10 @@ on the RTL before the repair.
      - -5
    * - the end-of-frame entry waits for the next ``pix_clk`` edge
      - ``u_sensor`` takes the frame end from ``pix_fval`` on the edge that
-       samples it low, and writes a frame end into the free FIFO slot in
-       every cycle without a pixel, so that the pin only advances the
-       pointer
+       samples it low, for the frame open as of the last registered sample
+       (so a pulse of one sample ends too), and writes a frame end into the
+       free FIFO slot in every cycle without a pixel, so that the pin only
+       advances the pointer
      - 0
    * - an engine reset zeroes the rest of an end-of-frame packet
      - the alarm bits are cleared by ``rst_n`` only, and ``u_result`` holds

@@ -86,11 +86,12 @@ module sensor_input (
 
   // Detect frame, pixels and frame end
   // The frame end is taken from pix_fval on the edge that samples it low, so
-  // its entry needs no further pix_clk edge. Only that edge's write enable,
-  // pointer step and flags depend on the pin.
+  // its entry needs no further pix_clk edge. It ends the frame open as of the
+  // last registered sample, so a pulse of one sample ends too. Only that
+  // edge's write enable, pointer step and flags depend on the pin.
   assign frame_active_next = fval_in & (frame_active | ~fval_last);
   assign pixel_event = frame_active_next & lval_in;
-  assign eof_event = frame_active & ~pix_fval;
+  assign eof_event = frame_active_next & ~pix_fval;
 
   // Choose the entry; a pending frame end goes first
   // A pixel sampled on the edge before the frame end goes ahead of it.

@@ -1871,6 +1871,7 @@ module noumea_tb;
       fail("DROP_PIXELS did not count the FIFO overflow");
 
     pix_clock_stop_phase(2);
+    fval_pulse_phase();
   endtask
 
   // FIFO bursts under HOLD, uniform contrast and threshold probe
@@ -2383,6 +2384,49 @@ module noumea_tb;
                      dropped_before, dropped_after, PIX_STOP_FRAMES, PIX_STOP_NS / 1000.0));
     if (frames_after - frames_before != PIX_STOP_FRAMES)
       fail($sformatf("frame end: %0d end-of-frame packets for %0d frames", frames_after - frames_before, PIX_STOP_FRAMES));
+    own_packets = 1'b0;
+  endtask
+
+  // Noumea-TBE interface and behaviour, Sensor input: a pix_fval pulse with no pixel starts no
+  // frame and gets no packet, and its end-of-frame entry is taken and dropped. Nothing sets a
+  // shortest pulse, so pulses of one and two samples are sent.
+  localparam int PULSE_SAMPLES [2] = '{1, 2};
+
+  task automatic fval_pulse_phase();
+    logic [31:0] taken_before;
+    logic [31:0] taken_after;
+
+    own_packets = 1'b1;
+    clear_own_packets();
+    foreach (PULSE_SAMPLES[i]) begin
+      // least frame blanking before and after, so the engine is idle at each reading
+      do
+        pix_cycle();
+      while (sensor_low_cycles < MIN_FRAME_BLANK);
+      read_register(REG_PIXELS_TAKEN, taken_before);
+      do
+        pix_cycle();
+      while (sensor_low_cycles < MIN_FRAME_BLANK);
+
+      // the next PULSE_SAMPLES[i] rising pix_clk edges sample pix_fval at 1, with pix_lval low
+      pix_fval = 1'b1;
+      repeat (PULSE_SAMPLES[i])
+        pix_cycle();
+      pix_fval = 1'b0;
+      do
+        pix_cycle();
+      while (sensor_low_cycles < MIN_FRAME_BLANK);
+      read_register(REG_PIXELS_TAKEN, taken_after);
+      note($sformatf("pix_fval pulse of %0d samples with no pixel: PIXELS_TAKEN %0d -> %0d",
+                     PULSE_SAMPLES[i], taken_before, taken_after));
+      if (taken_after - taken_before != 1)
+        fail($sformatf("sensor input: PIXELS_TAKEN +%0d over a pix_fval pulse of %0d samples with no pixel, where its end-of-frame entry makes 1",
+                       taken_after - taken_before, PULSE_SAMPLES[i]));
+    end
+    #(10us);
+    if (own_line_y.size() != 0 || own_end_bytes.size() != 0)
+      fail($sformatf("sensor input: %0d line and %0d end-of-frame packets for pix_fval pulses with no pixel, where none is due",
+                     own_line_y.size(), own_end_bytes.size()));
     own_packets = 1'b0;
   endtask
 
