@@ -92,9 +92,9 @@ reason = "whole host packet held stable while its toggle crosses"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_clocks.command_hold*", "u_core.u_clocks.result_hold_res"]
+from = ["rst_n", "u_core.u_clocks.command_hold*"]
 modes = ["func", "bist"]
-reason = "chip and command resets assert at once and release through a synchronizer in each domain; the result link's command reset asserts from a clk_res copy of its hold, so that its outputs change only after a rising res_clk edge"
+reason = "chip and command resets assert at once and release through a synchronizer in each domain"
 
 [[crossing]]
 scheme = "other"

@@ -134,11 +134,13 @@ proc clock_loads {net} {
 }
 
 # Find the tree that a clock net belongs to
-# Tree nets are named clknet_LEVEL_INDEX_ROOT or clknet_leaf_INDEX_ROOT, and
-# the wire buffers that repair adds in between are passed upward.
+# Tree nets are named clknet_LEVEL_INDEX_ROOT, clknet_leaf_INDEX_ROOT or, at
+# the tree's first level, clknet_0_ROOT; the builder's clones of the root's
+# gate or mux drive clonenet_INDEX_ROOT. The wire buffers that repair adds in
+# between are passed upward.
 proc clock_root {net} {
   while {$net ne "NULL"} {
-    if {[regexp {^clknet_(?:leaf_[0-9]+_|[0-9]+_[0-9]+__leaf_|[0-9]+_[0-9]+_)(.+)$} [$net getName] -> root]} {
+    if {[regexp {^(?:clknet_(?:leaf_[0-9]+_|[0-9]+_[0-9]+__leaf_|[0-9]+_[0-9]+_|0_)|clonenet_[0-9]+_)(.+)$} [$net getName] -> root]} {
       return $root
     }
     set driver ""
