@@ -151,7 +151,8 @@ Board loads and drive
    * - ``res_clk``, ``res_valid``, ``res_data[7:0]``
      - ``sg13g2_IOPadOut30mA``
      - 10 pF
-     - output delay -2 to 10 ns against the rising ``res_clk`` edge
+     - output delay of ``res_valid`` and ``res_data`` -2 to 10 ns against
+       the rising ``res_clk`` edge, which is their reference
    * - ``bist_done``, ``bist_fail``, ``alarm``
      - ``sg13g2_IOPadOut16mA``
      - 10 pF
@@ -354,15 +355,41 @@ input delay, a LEF pin or a Liberty pin removed.
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1's die with the drift tracker's recovery rule,
-made as an ECO on release 1.1's routed database. Its pins, pads, outline and
-placement of every release 1.1 cell are unchanged, and its views are
-written by ``make eco-handoff`` into ``build/handoff_eco``. Release 1.2 is
-not released: its database passes sign-off at the ECO level in the clean
-run of commit 0fea6d4, but the project's own flat timing of it fails by
-0.073 ns at slow and its release run has not been made (run record
-Release 1.2: the drift recovery ECO, Clean run of commit 0fea6d4), so
-there are no release 1.2 views to take yet.
+Release 1.2 is release 1.1's die, with the same pins, pads and outline,
+and two changes in its logic: the drift tracker's recovery rule and six
+repairs at the pins. It is laid out anew by release 1.1's flow, and its
+views are written by ``make handoff`` as release 1.1's. Its chip sign-off fails the DRC on two fill density rules (Metal2 and Metal3 cover 23.5% and 23.0% of one 800 x 800 um window, against at least 25%), so release 1.2 is not signed off, and there are no release 1.2 views to take yet.
+
+The repairs change what a host of release 1.1 sees in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.1
+     - release 1.2
+   * - ``host_clk`` stopped after the edge that samples a packet's last
+       nibble
+     - the packet acts only at the next ``host_clk`` edge, so a host that
+       gates its clock sends one more edge
+     - the packet acts within 12 ``clk`` cycles of that edge
+   * - ``pix_clk`` stopped after the edge that samples ``pix_fval`` low
+     - the frame end, and so the end-of-frame packet, waits for the next
+       ``pix_clk`` edge
+     - the end-of-frame packet follows within the 2,000-cycle bound
+   * - engine reset while an end-of-frame packet is sent
+     - the rest of the packet's offset and alarm bytes read 0
+     - the packet is sent whole
+   * - engine reset within about 25 ``clk`` cycles of a line's first pixel
+     - the line can get no packet at all
+     - the line gets its code-7 fill, or its first pixel falls after the reset
+   * - result link reset
+     - ``res_valid`` and ``res_data`` can fall 5.56 ns before a rising
+       ``res_clk`` edge
+     - they change only a quarter period after a rising edge
+   * - engine reset while entries flow
+     - ``PIXELS_TAKEN`` and ``DROP_PIXELS`` can miss one or two counts
+     - every count is kept
 
 The register map gains one field, and nothing else moves:
 
@@ -393,17 +420,15 @@ reset, and clears in the next.
 Open items
 ----------
 
-Release 1.1 (commit 8a65215) is signed off at both levels, and every own
-check of ``make signoff`` passes; no item is open. What it leaves thin:
+Release 1.2's database is that of the run of commit a905f5c (``make -j2
+signoff`` from a clean checkout; run record Release 1.2: new layout with the
+pin repairs, Clean run). Its chip sign-off fails the DRC on two fill density rules, M2Fil.h and M3Fil.h (23.539% and 23.002% of the window from (2000, 2000) to (2800, 2800) um, against at least 25%), so it is not signed off; every other sign-off item passes. What it leaves thin:
 
-- Setup at the slow corner is +0.273 ns in func and bist, on bank 9's read
-  data into ``u_update``, where release 1.0 kept +0.483 ns. The bank's clock
-  parts from the registers' early on the trunk, so the derate counts on about
-  4 ns of clock that launch and capture do not share. The flat timing of both
-  levels keeps +0.005 ns on that path.
-- Clock insertion at slow is 3.06 to 3.43 ns at the registers and about
-  2.7 ns at the banks' pins, against 2.58 to 3.52 ns at the registers on
-  release 1.0.
+- In shift, the ``res_clk`` output meets its port budget against the scan
+  clock by +0.044 ns at slow (release 1.1: +0.501 ns). In func and bist,
+  setup at slow is +0.330 ns, on bank 4's read data into ``u_update``.
+- The chip has no release run of release 1.2 (``signoff run --release``);
+  the bank's passed.
 
 These points have not been shown by any run:
 
@@ -419,12 +444,11 @@ These points have not been shown by any run:
 Measured figures
 ----------------
 
-Unless a row names another run, the figures come from release 1.1's run of
-both levels (``make signoff`` from a clean checkout of commit 8a65215),
-whose sign-offs passed at both levels. Timing
-by mode and corner, the port budgets and the IR drop of both levels are listed
-in full in the run record Sign-off excerpts, which ``make report-excerpts``
-writes.
+Unless a row names another run, the figures come from release 1.2's run of
+both levels (``make signoff`` from a clean checkout of commit a905f5c).
+Timing by mode and corner, the port budgets and the IR drop of both levels
+are listed in full in the run record Sign-off excerpts, which ``make
+report-excerpts`` wrote in that run.
 
 .. list-table::
    :header-rows: 1
@@ -436,33 +460,34 @@ writes.
      - 4,356.00 x 3,867.36 um (16.85 mm2), core 3,615.84 x 3,126.06 um
      -
    * - setup at slow, func and bist
-     - +0.273 ns (bank 9's read data into ``u_update``)
+     - +0.330 ns (bank 4's read data into ``u_update``)
+     -
+   * - setup at slow, shift
+     - +0.044 ns (the ``res_clk`` output against the scan clock)
      -
    * - hold
-     - +0.103 ns at fast, +0.206 ns at typical, +0.330 ns at slow, worst of every mode
+     - +0.130 ns at fast, +0.237 ns at typical, +0.226 ns at slow, worst of every mode
      -
    * - slew and capacitance
      - every pin within Liberty's limits at every corner
      -
-   * - clock-pin slew at typical
-     - 103.6 ps worst of 4,367 pins
-     -
    * - static IR drop, chip, banks at 16 mW each
-     - ``VDD`` 1.36% (16.3 mV), ``VSS`` 1.19% (14.3 mV)
+     - ``VDD`` 1.38% (16.5 mV), ``VSS`` 1.22% (14.7 mV)
      -
    * - static IR drop, bank
      - ``VDD`` 0.015%, ``VSS`` 0.014% in func, ``VDD`` 0.032%, ``VSS`` 0.020% in the memory test
-     - bank signoff_full, ``make bank-ir``
+     - release 1.1, bank signoff_full, ``make bank-ir`` (the same bank layout)
    * - power at typical, bench workload
      - 209.6 mW estimated, with the banks counted at 16 mW each
-     -
+     - release 1.1
    * - memory test
-     - 20,524 cycles from a packet, 20,515 from the pins, all twelve macros pass
-     - bench runs bist_packet and bist_pins
+     - 20,518 cycles, all twelve macros pass
+     - bench, in the bank's sign-off
    * - scan chains
-     - 1,629, 1,352, 1,492 and 1,492 flip-flops, 0 mismatches in the shift
+     - 1,673, 1,434, 1,556 and 1,555 flip-flops, 0 mismatches in the shift
        simulation
      - ``make chip-scan-shift``
    * - flat timing
-     - setup +0.005 ns at slow, hold +0.090 ns at fast
+     - setup +0.860 ns at slow in func and bist, +0.204 ns in shift, hold
+       +0.129 ns at fast
      - ``make flat-timing``

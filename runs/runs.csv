@@ -93,3 +93,9 @@ noumea_eco,release_1_2_trial_f_clock_wires_fixed_round1,eco_1r,-0.60,,,,9,,d9c96
 noumea_eco,release_1_2_run_z5_tree_held,final,0.2425,,0.103,,,,8f11a0f build/noumea_eco (signoff: electrical fails, clock fanout 10 on ten tree buffers; lvs and mutants pass; drc stopped)
 noumea_eco,release_1_2_run_z6_new_parents,final,0.249,0.000,0.103,,,729694,213000e build/noumea_eco (signoff --only all but drc and mutants: 29 passed; nets_rerouted 9626; clock-tree skew 0.394 ns at slow; own checks pass)
 noumea_eco,release_1_2_clean_run_0fea6d4,final,0.249,0.000,0.103,,0,729694,0fea6d4 clean make -j2 signoff (SIGNOFF PASS at all three levels; eco-flat-timing fails -0.073 ns at slow on the kit's Liberty revision 0.1.4, +0.249 on the platform's 0.1.3; clock-tree skew 0.410 ns at slow)
+noumea,release_1_2_trial_folded_sources,route_global,0.059,,,0,,700173,97091f9 build/noumea scratch (release 1.1's flow on the sources with release 1.2's patches folded in and no pin repairs; placed cell area; stopped after global routing for the run of the repaired sources)
+noumea,release_1_2_run_begun_cf9b0f6,signoff,0.347,0.00,0.102,0,,,821237a build/noumea begun at cf9b0f6 and resumed at 821237a from the clock tree (chip sign-off: crossings failed 10 of 13, lockup latch moved to a clk_core leaf and a reset entry that took nothing; ended during DRC with no verdict)
+noumea,release_1_2_clean_run_a905f5c,route_global,0.206,,,0,,,a905f5c clean make -j2 signoff (global routes)
+noumea,release_1_2_clean_run_a905f5c,flat_timing,0.860,0.00,0.129,,,,a905f5c clean make -j2 signoff (own flat timing; shift setup +0.204 at slow)
+noumea,release_1_2_clean_run_a905f5c,signoff,0.044,0.00,0.130,0,,789817,a905f5c clean make -j2 signoff (SIGNOFF FAIL: drc M2Fil.h 23.539% and M3Fil.h 23.002% against 25%; 29 passed; func and bist setup +0.330 at slow)
+model_bank,release_1_2_clean_run_a905f5c,signoff,1.064,0.00,0.226,0,0,19387,a905f5c clean make -j2 signoff (SIGNOFF PASS 28; release run SIGNOFF PASS 29)

@@ -1,5 +1,5 @@
 name,figure,value
-model_bank,bench_bist_cycles,20524
+model_bank,bench_bist_cycles,20518
 model_bank,bench_frame_end_cycles,438
 model_bank,bench_pixels_per_kcycle,1000
 model_bank,cell_area_um2,19386.9
@@ -9,27 +9,27 @@ model_bank,excepted_endpoints,0
 model_bank,exceptions,3
 model_bank,hold_slack_ns,0.225614
 model_bank,period_ns,11.111
-model_bank,power_mw,1.57637
+model_bank,power_mw,1.5764
 model_bank,setup_slack_ns,1.06385
 model_bank,synth_cells,437
 model_bank,timed_endpoints,2148
 model_bank,wire_length_um,34051.7
-noumea,bench_bist_cycles,20524
+noumea,bench_bist_cycles,20518
 noumea,bench_frame_end_cycles,438
 noumea,bench_pixels_per_kcycle,1000
-noumea,cell_area_um2,674654
+noumea,cell_area_um2,789817
 noumea,core_area_um2,1.13033e+07
 noumea,die_area_um2,1.68462e+07
-noumea,excepted_endpoints,7139
+noumea,excepted_endpoints,7691
 noumea,exceptions,11
-noumea,hold_slack_ns,0.103276
+noumea,hold_slack_ns,0.13007
 noumea,max_delays_ns,11.111
 noumea,period_ns,11.111
-noumea,power_mw,209.631
-noumea,setup_slack_ns,0.273165
-noumea,synth_cells,28946
-noumea,timed_endpoints,43554
-noumea,wire_length_um,4.89705e+06
+noumea,power_mw,213.358
+noumea,setup_slack_ns,0.043965
+noumea,synth_cells,38157
+noumea,timed_endpoints,46092
+noumea,wire_length_um,5.14425e+06
 noumea_eco,bench_bist_cycles,20524
 noumea_eco,bench_frame_end_cycles,438
 noumea_eco,bench_pixels_per_kcycle,1000

@@ -1,0 +1,238 @@
+Release 1.2: new layout with the pin repairs
+============================================
+
+Release 1.2 was first made as an ECO on release 1.1's routed database (run
+record Release 1.2: the drift recovery ECO). Six faults were then found by
+driving the chip at its pins, all of them in release 1.1's sources and in
+the ECO's patched copy alike. The ECO had already routed 9,626 nets again
+against its goal of at most 10,000, and the repairs touch five more units,
+so the ECO's patches were folded into the sources (commit e87b09d), the
+repairs were made there, and release 1.1's flow lays the chip out anew. The
+bank is unchanged and keeps release 1.0's layout.
+
+Repairs and their checks
+------------------------
+
+Each fault has a phase in an existing bench run, because the bench already
+has the twelve runs that sign-off allows. The phases drive and read the pins
+alone. The bench of commit a2f199a was run on the sources of e87b09d (before
+the repairs) and on those of a2f199a (after them), each with
+``make bench``:
+
+======================================  ====================  =====================================================  ==========
+fault                                   run, phase            on e87b09d                                              repaired
+======================================  ====================  =====================================================  ==========
+host packet waits for a ``host_clk``    host_errors, last     no read-back of ID within 272 clk, no ``bist_done``    PASS
+edge after its last nibble                                    within 25,013 clk, ``host_clk`` stopped
+end-of-frame entry waits for a          sensor_limits, last   no end-of-frame packet within 2,704 clk of the         PASS
+``pix_clk`` edge                                              last pixel (two frames)
+engine reset zeroes the rest of an      drift_recovery, last  offset bytes 00 00 where ff 48 were due                PASS
+end-of-frame packet
+engine reset at a line's first pixel    resets_engine, 1      no packet for line 0 of frame 52 (16 clk after the     PASS
+                                                              pixel), none for line 2 of frame 51 (16 clk)
+result link reset at the wrong time     resets_engine, 2      ``res_valid`` fell 16.668 ns after a rising            PASS
+                                                              ``res_clk`` edge (two of eight resets)
+engine reset loses counts               resets_engine, 3      ``PIXELS_TAKEN`` +2,561 where the pins sent 2,562      PASS
+                                                              entries
+======================================  ====================  =====================================================  ==========
+
+Before the repairs 8 of the 12 runs passed, after them 12. The first
+version of the line-head check asked for ``DROP_PIXELS`` to count every
+pixel of the rest of the frame when the line gets its code-7 fill, and
+failed the repaired design at +319 of 320. The pixel taken before the reset
+is discarded with the engine's pipeline and is not counted (Noumea-TBE
+interface and behaviour, Registers), so the check now takes 1 to the pixels
+sampled before the command acted as taken.
+
+Limits of these checks, as written:
+
+- The end-of-packet check covers the status and offset bytes, not the alarm
+  bytes: a frame with alarms needs three full frames, which the run's time
+  does not allow. The repair of the alarm bits was shown outside the bench,
+  on a pin-level run that is not committed.
+- The end-of-frame check uses two-line frames, so the dropped next frame of
+  the fault is not shown (``DROP_FRAMES`` stays as it was on both sources).
+- ``DROP_PIXELS`` is checked against the pins in the short-line round of
+  phase 3, not in the mid-line round, and the engine reset during the drop
+  of a frame cut by a short line is covered by that round alone.
+- The line-head repair tracks one line. Two lines begun before the first
+  head leaves the engine, or a second engine reset while a head is sent
+  again, are not simulated.
+
+The end-of-frame repair itself lost the end-of-frame entry of a
+``pix_fval`` pulse of one sample: it ended the frame as ``frame_active &
+~pix_fval``, and after a one-sample pulse ``frame_active`` is still 0 on the
+edge that samples the pin low. The frame end is now taken for the frame
+open as of the last registered sample (commit 4b05313). A last phase of
+sensor_limits sends two pulses with no pixel, of one and two samples, each
+between least frame blankings, and reads ``PIXELS_TAKEN`` around each. On
+the sources of commit 821237a it failed with ``PIXELS_TAKEN +0 over a
+pix_fval pulse of 1 samples`` (the two-sample pulse gave +1); on those of
+commit 4b05313 the run passes, and ``make bench`` gave 12 passed, 0 failed
+in 24 s at eight runs at a time.
+
+The twelve runs took 65.3 s together on the repaired sources and 67.3 s on
+e87b09d with four at a time beside other jobs, against release 1.1's bench
+of about 39 s on a quiet machine. Sign-off notes a total over 40 s.
+
+Trial on the folded sources
+---------------------------
+
+While the repairs were made, release 1.1's flow ran on the folded sources
+without them (commit 97091f9, scratch build) to see the recovery rule's
+logic placed and timed by the flow itself. It was stopped after global
+routing, once the repaired sources were ready:
+
+=============================  ==============
+figure                         folded sources
+=============================  ==============
+placed cell area (um2)         700,173
+cells after global routing     50,291
+global routing overflow        0
+setup on global routes (ns)    +0.059
+=============================  ==============
+
+Stops on the way
+----------------
+
+Two stages of release 1.1's flow stopped on the repaired sources, each on a
+repair's side effect, and each was mended in the stage script:
+
+- Scan stage, run of commit 9349cf6: ``[ERROR FLW-0022] host_data[0]
+  reaches no flop``. The stage finds the clock group that starts every
+  chain by walking from the ``host_data[0]`` pad through buffers to a flop.
+  The host receiver now frames packets from the pins with no capture
+  register, so the walk met gates only. It now walks through any gate,
+  nearest first (commit cf9b0f6). On that run's placed database the stage
+  then started the chains in ``u_core.clk_host`` and cut them at 1,598,
+  1,509, 1,556 and 1,555 flops.
+- Clock-tree balance, scratch run on the same placement: ``clock_structure:
+  no registers below clone_1_u_core.u_clocks.u_bist_gate.u_cell/CLK``. The
+  tree builder cloned the BIST gate and the host clock mux below root A0
+  (``[WARNING CTS-0041] Net "clonenet_1_u_core.clk_host" has 1 sinks``). The
+  clones were left driving nothing once the stage moved the lockup latches
+  to their own trees' leaves, and the balance stage, which finds the BIST
+  gate by name, took the clone. The clock-tree stage now removes clock
+  cells named ``clone_*`` that drive no load, after the latch moves (commit
+  821237a; a first placement of the removal right after the builder found
+  no clone without loads). On the scratch run's database it removed both
+  clones and left one BIST gate. The folded sources' trial made no clones:
+  its placement gave five roots (B split in two) against four here.
+
+- Chip sign-off of the resumed run (begun at commit cf9b0f6, the clock-tree
+  stage and all later ones made again at commit 821237a). Every check that
+  reported before the session ended passed but ``crossings``: 10 of 13
+  items, two of them unlisted crossings in func and bist from
+  ``u_core.u_host.packet_shift[3]`` (``clk_host``) to ``scan_lockup_0``
+  (``clk_core``), and one reset entry that took nothing. The run ended
+  during the chip's DRC, with no verdict. ``scan_lockup_0`` had been stitched
+  on the host clock; the tree builder hung it on a clone of the host clock
+  mux (``clonenet_1_u_core.clk_host``), and the stage's ``clock_root``, which
+  did not know clone nets, took the latch for one on the trunk and moved it
+  to a ``clk_core`` leaf. It now maps ``clonenet_N_ROOT`` and
+  ``clknet_0_ROOT`` to ``ROOT`` (commit a905f5c). The reset entry named
+  ``u_core.u_clocks.result_hold_res``, which is clocked by ``clk_res``, a
+  clock related to ``clk_core``, so it is no crossing; the entry is release
+  1.1's again. ``signoff run --only crossings`` on that run's databases with
+  the mended configuration gave 11 of 13, the lockup latch's two items
+  left, which need the new layout.
+
+Clean run
+---------
+
+``make -j2 signoff`` ran from a fresh clone of commit a905f5c, with
+``build`` a link to a new, empty folder, begun at 17:22 UTC. CI on a clone
+of the same commit (15 passed, 0 failed), the bank's release run, and the
+chip's release run for a while, ran beside it, so its step times are longer
+than on a quiet machine: the bank's sign-off 101 min 39 s, ``chip-place``
+29 min 37 s, ``chip-final`` (scan to the final stage) 105 min 18 s,
+``chip-gds`` 19 min 28 s. The chip's sign-off began at 20:07 UTC.
+
+Figures of the chip's flow: global routing overflow 0 with setup +0.206 ns
+on global routes; 21 lockup latches, every one on a leaf of its launching
+clock's tree (``scan_lockup_0`` on a ``clk_host`` leaf, checked on the
+clock-tree database); the tree builder cloned the pixel clock mux once
+(``clonenet_1_u_core.clk_pix``, 2 sinks).
+
+The chip's sign-off (``build/signoff/noumea_full``, 20:07 to 23:26 UTC)
+ended::
+
+   SIGNOFF FAIL noumea (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
+
+Every item but ``drc`` passed, ``crossings`` with 13 of 13. The DRC took
+11,934 s, most of it in two of the kit's extra rule decks, and passed 3 of
+5 items. It failed M2Fil.h and M3Fil.h, the least Metal2 and Metal3 cover
+(with fill) of any 800 x 800 um window, 25%: the window from (2000, 2000) to
+(2800, 2800) um reads 23.539% on Metal2 (150,648.661 um2, 9,351 um2 short)
+and 23.002% on Metal3 (147,215.125 um2, 12,785 um2 short). Release 1.1's
+layout passed both rules with the same GDS step. The layout of that window
+and the fill that ``flow/noumea/gds.py`` put there were not read in this
+run. The item stands in ``signoff/pending``.
+
+Figures line of the chip's sign-off: cell area 789,817 um2, power 213.36 mW,
+46,092 timed endpoints, 11 exceptions, setup slack 0.044 ns (shift), hold
+0.130 ns.
+
+The bank's sign-off ended::
+
+   SIGNOFF PASS model_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+and ``signoff run signoff/model_bank.toml --release -j 4`` on the same clone
+and databases (19:11 to 20:55 UTC)::
+
+   SIGNOFF PASS model_bank: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The chip's release run (``signoff run signoff/noumea.toml --release -j 6``)
+was begun at 20:55 UTC beside the chip's own sign-off. It had passed 23
+items (all up to ``ir``) when the two runs' DRC and sign-off processes left
+under 3 GB of the machine's 47 GB free, and it was stopped at 21:52 UTC so
+that the chip's own sign-off could finish. The chip has no release run of
+release 1.2.
+
+Chip sign-off figures, from ``build/signoff/noumea_full`` (worst of each
+report):
+
+======================  ==========  ==========  ==========
+mode                    slow        typical     fast
+======================  ==========  ==========  ==========
+func and bist, setup    +0.330      +2.662      +3.519
+func and bist, hold     +0.416      +0.237      +0.130
+shift, setup            +0.044      +3.659      +5.580
+shift, hold             +0.226      +0.237      +0.130
+======================  ==========  ==========  ==========
+
+The worst setup path in func and bist runs from bank 4's read data into
+``u_core.u_update.above_threshold[2]`` (release 1.1: bank 9's, +0.273 ns).
+In shift the ``res_clk`` output, launched by the falling-edge flop, meets
+its port budget against the scan clock by 0.044 ns at slow (release 1.1:
++0.501 ns), the thinnest figure of the run. Static IR drop: ``VDD`` 1.38%
+(16.5 mV), ``VSS`` 1.22% (14.7 mV). The mutants' five control survivors are
+release 1.1's (``runs/mutants_survivors.rst``).
+
+The own checks were run by hand on the same clone while the chip's DRC ran
+(``make chip-check-clock-tree chip-check-straps flat-timing chip-correlate
+abstract-vs-flat`` with ``NOUMEA_CPUS=8-14``), and again by ``make
+signoff`` after the chip's sign-off, which ended at 23:37 UTC::
+
+   signoff: 46 passed, 1 failed. Failed: chip-signoff
+
+Every own step passed. ``make report-excerpts`` wrote
+``runs/noumea_reports_by_mode.rst`` from this run. Figures:
+
+- ``chip-check-clock-tree``: 0 failures; ``clk_core`` register skew
+  0.438 ns at slow, 0.265 ns at typical, 0.226 ns at fast (at most 0.500);
+  bank clock pins 2.486 to 2.621 ns at slow (spread 0.135 ns, at most 0.250).
+- ``flat-timing``: 0 failures; setup +0.860 ns at slow in func and bist
+  (same endpoint as sign-off's), +0.204 ns in shift (``res_clk``), hold
+  +0.129 ns at fast.
+- ``chip-correlate``: 1,072 endpoints, 0 failures, largest difference
+  0.000 ns.
+- ``abstract-vs-flat``: 0 failures (tolerance 0.010 ns, 0.055 ns for hold
+  at the outputs).
+- ``chip-check-straps`` run by hand before the chip's sign-off had ended
+  stopped with ``FAIL no current files from sign-off's ir check of noumea``;
+  in ``make signoff``, after the sign-off, it passed (worst Metal1
+  0.363 mA/um against 1.0).
+- ``chip-check-scan``: 1,673, 1,434, 1,556 and 1,555 flops, 22 kept off by
+  design; ``chip-scan-shift`` passed; ``chip-check-floorplan``: utilization
+  52.9%.
