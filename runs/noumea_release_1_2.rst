@@ -165,9 +165,15 @@ Every item but ``drc`` passed, ``crossings`` with 13 of 13. The DRC took
 (with fill) of any 800 x 800 um window, 25%: the window from (2000, 2000) to
 (2800, 2800) um reads 23.539% on Metal2 (150,648.661 um2, 9,351 um2 short)
 and 23.002% on Metal3 (147,215.125 um2, 12,785 um2 short). Release 1.1's
-layout passed both rules with the same GDS step. The layout of that window
-and the fill that ``flow/noumea/gds.py`` put there were not read in this
-run. The item stands in ``signoff/pending``.
+layout passed both rules with the same GDS step. A scratch KLayout script
+(not committed) read the run's final GDS in that window: Metal2 is 9.364%
+drawn and 14.175% fill, Metal3 14.813% drawn and 8.190% fill, and the
+standard-cell fillers (``sg13g2_fill_*``) cover about 448,500 um2 of the
+window's 640,000, so the window is mostly rows without logic, where the
+metal fill of ``flow/noumea/gds.py`` is all that counts. Why that fill
+reaches only about 14% on Metal2 and 8% on Metal3 in empty rows, and how
+release 1.1's same window met 25%, was not read. The item stands in
+``signoff/pending``.
 
 Figures line of the chip's sign-off: cell area 789,817 um2, power 213.36 mW,
 46,092 timed endpoints, 11 exceptions, setup slack 0.044 ns (shift), hold
