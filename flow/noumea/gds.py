@@ -307,8 +307,9 @@ report(f"{squares(activ)} Activ fill squares")
 
 # Fill Metal1 to Metal5 in tiles
 # Each tile takes the metal of the top level and of the standard cells and
-# pads around it, sized by half the kit's 0.42 um fill spacing to metal, and
-# each square is inset into its footprint by at least the other half. Three
+# pads around it, sized by a halo, and each square is inset into its
+# footprint so that halo and inset make at least the kit's 0.42 um fill
+# spacing to metal (0.21 um each on Metal1, Metal4 and Metal5). Three
 # patterns run in turn on what is left: 3 um squares where there is room,
 # 2.4 um squares between the rails of each row of cells, and 1 um squares.
 # The large and small squares take an origin for each polygon, and square
@@ -316,18 +317,43 @@ report(f"{squares(activ)} Activ fill squares")
 # stepped from the first row, because one origin for a whole channel would
 # fit only the rows in phase with it. That origin is the corner of the
 # footprint, not of the cell.
-halo = int(0.21 / dbu)
+# Metal2 and Metal3 carry most of the signal routing over the rows, and the
+# gaps between their wires are mostly too narrow for those patterns: in an
+# 800 um window of routed rows they reached 14% on Metal2 and 8% on Metal3,
+# and with the drawn metal 23.5% and 23.0%, under the kit's 25% (M2Fil.h,
+# M3Fil.h). On these two layers the halo and the inset are 0.215 um, the
+# kit's 0.42 um fill spacings plus 5 nm for the snap to the grid below, and
+# after the rows come strips 1.0 um wide (the kit's least fill width) along
+# the layer's routing direction, 4.4 um and then 2.4 um long, then 2.4 um
+# strips across it, then 1 um squares. The other layers keep the first
+# patterns, since their global densities already lie nearer the kit's 60%
+# ceiling.
 reach = int(1.0 / dbu)
 metal_free = inner - blocked - hard_outlines.sized(reach)
 row_box = db.DBox(0, 0.44, 3.2, row_pitch / units - 0.44)
 row_start = db.DPoint(row_origin[0] / units, row_origin[1] / units + row_box.bottom).to_itype(dbu)
+routing = {10: "vertical", 30: "horizontal"}
 for number in (8, 10, 30, 50, 67):
     row_cell = sealed.create_cell(f"noumea_metal{number}_fill_row")
     row_cell.shapes(sealed.layer(number, 22)).insert(db.DBox(0.4, row_box.center().y - 1.2, 2.8, row_box.center().y + 1.2))
     patterns = [fill_cell(f"noumea_metal{number}_fill_large", number, 3.0, 3.0, 4.2, 4.2),
                 (row_cell.cell_index(), row_box.to_itype(dbu), db.Vector(int(3.2 / dbu), 0),
-                 db.Vector(0, int(round(row_pitch / units / dbu))), row_start),
-                fill_cell(f"noumea_metal{number}_fill_small", number, 1.0, 1.0, 1.6, 1.6)]
+                 db.Vector(0, int(round(row_pitch / units / dbu))), row_start)]
+    if number in routing:
+        halo = int(round(0.215 / dbu))
+        inset = 2 * 0.215
+        for name, width, length, along in (("long", 1.0, 4.4, True), ("strip", 1.0, 2.4, True),
+                                           ("across", 1.0, 2.4, False)):
+            if (routing[number] == "vertical") == along:
+                size = (width, length)
+            else:
+                size = (length, width)
+            patterns.append(fill_cell(f"noumea_metal{number}_fill_{name}", number, *size,
+                                      size[0] + inset, size[1] + inset))
+        patterns.append(fill_cell(f"noumea_metal{number}_fill_small", number, 1.0, 1.0, 1.0 + inset, 1.0 + inset))
+    else:
+        halo = int(0.21 / dbu)
+        patterns.append(fill_cell(f"noumea_metal{number}_fill_small", number, 1.0, 1.0, 1.6, 1.6))
     for box in tiles:
         area = metal_free & db.Region(box)
         if area.is_empty():
