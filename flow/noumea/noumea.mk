@@ -171,6 +171,8 @@ chip-check-floorplan-test:
 # Each mode and corner is timed in a session of its own on the flow's final
 # database and its own extraction, and the worst 20 endpoints of every path
 # group must lie within 0.1 ns of sign-off's slack at the same endpoint.
+# The logs are named one by one, because the test below leaves its shifted
+# log in the same folder.
 CORRELATE_SIGNOFF ?= build/signoff/noumea_full
 CORRELATE_BUILD := $(NOUMEA_BUILD)/correlate
 
@@ -183,7 +185,8 @@ chip-correlate:
 	    NOUMEA_BANK=$(NOUMEA_BANK) SIGNOFF_MODE=$$mode SIGNOFF_ROLE=$$role \
 	    $(NOUMEA_OPENROAD) scripts/correlate.tcl > $(CORRELATE_BUILD)/$${mode}_$$role.log 2>&1 || exit 1; \
 	done; done
-	$${PYTHON_EXE:-python3} scripts/correlate.py $(CORRELATE_SIGNOFF) $(CORRELATE_BUILD)/*_slow.log $(CORRELATE_BUILD)/*_fast.log
+	$${PYTHON_EXE:-python3} scripts/correlate.py $(CORRELATE_SIGNOFF) \
+	  $(foreach mode,func bist shift,$(CORRELATE_BUILD)/$(mode)_slow.log $(CORRELATE_BUILD)/$(mode)_fast.log)
 
 # Show that the comparison fails on a flow log 0.2 ns off
 .PHONY: chip-correlate-test
