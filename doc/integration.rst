@@ -358,7 +358,7 @@ Release 1.2
 Release 1.2 is release 1.1's die, with the same pins, pads and outline,
 and two changes in its logic: the drift tracker's recovery rule and six
 repairs at the pins. It is laid out anew by release 1.1's flow, and its
-views are written by ``make handoff`` as release 1.1's. Its chip sign-off fails the DRC on two fill density rules (Metal2 and Metal3 cover 23.5% and 23.0% of one 800 x 800 um window, against at least 25%), so release 1.2 is not signed off, and there are no release 1.2 views to take yet.
+views are written by ``make handoff`` as release 1.1's. It is not signed off yet: its last chip sign-off run found every DRC rule clean, and failed only because the open-items list still named the density miss that the GDS step's fill mend removed. Until a chip sign-off run passes, there are no release 1.2 views to take.
 
 The repairs change what a host of release 1.1 sees in these cases:
 
@@ -421,8 +421,13 @@ Open items
 ----------
 
 Release 1.2's database is that of the run of commit a905f5c (``make -j2
-signoff`` from a clean checkout; run record Release 1.2: new layout with the
-pin repairs, Clean run). Its chip sign-off fails the DRC on two fill density rules, M2Fil.h and M3Fil.h (23.539% and 23.002% of the window from (2000, 2000) to (2800, 2800) um, against at least 25%), so it is not signed off; every other sign-off item passes. What it leaves thin:
+signoff`` from a clean checkout), resumed at commit af1b366 from the GDS
+step, whose Metal2 and Metal3 fill it mends (run record Release 1.2: new
+layout with the pin repairs, Clean run; Fill mend and resumed run). The
+chip's sign-off of the resumed run passed every DRC rule and every other
+item, and failed one: the open-items check, on the row that still named the
+density miss. The row is removed; a chip sign-off run without it has not
+been made, so release 1.2 is not signed off. What it leaves thin:
 
 - In shift, the ``res_clk`` output meets its port budget against the scan
   clock by +0.044 ns at slow (release 1.1: +0.501 ns). In func and bist,
@@ -488,6 +493,6 @@ report-excerpts`` wrote in that run.
        simulation
      - ``make chip-scan-shift``
    * - flat timing
-     - setup +0.860 ns at slow in func and bist, +0.204 ns in shift, hold
-       +0.129 ns at fast
+     - setup +0.346 ns at slow in func and bist, +0.044 ns in shift, hold
+       +0.130 ns at fast
      - ``make flat-timing``

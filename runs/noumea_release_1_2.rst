@@ -242,3 +242,117 @@ Every own step passed. ``make report-excerpts`` wrote
 - ``chip-check-scan``: 1,673, 1,434, 1,556 and 1,555 flops, 22 kept off by
   design; ``chip-scan-shift`` passed; ``chip-check-floorplan``: utilization
   52.9%.
+
+Fill mend and resumed run
+-------------------------
+
+The DRC miss above came from the GDS step's metal fill. On the run's final
+GDS, in the failing window, 50 x 50 um tiles of routed rows read about 11%
+drawn Metal2 and 11% fill, and 17% drawn Metal3 and 5% fill: the gaps
+between the routed wires were mostly too narrow for the 3 um squares, the
+row squares and the 1 um squares at a 1.6 um pitch behind a 0.21 um halo.
+The window's standard-cell fillers are no cause; the fill does not look at
+cells, only at metal.
+
+Commit af1b366 changes the fill of Metal2 and Metal3 alone: halo and inset
+of 0.215 um each (the kit's 0.42 um fill-to-metal and fill-to-fill spacings
+plus 5 nm for the snap to the grid), and after the large and row squares,
+1.0 x 4.4 um and 1.0 x 2.4 um strips along the layer's routing direction,
+2.4 x 1.0 um strips across it, and 1 um squares at a 1.43 um pitch. A
+scratch KLayout script (not committed) compared patterns on that window
+before the change, with the fill of the old patterns at 14.1% on Metal2 and
+8.1% on Metal3 (the GDS held 14.175% and 8.190%); the chosen patterns gave
+21.5% and 17.6% there. Metal1, Metal4 and Metal5 keep their patterns, since
+their global densities lie nearer the kit's 60% ceiling.
+
+The same script, over every 800 um window at a 400 um step, read 23.54%
+and 23.00% as the least Metal2 and Metal3 windows of the old GDS (the
+deck's figures). On the new GDS, written in a scratch folder from the same
+final DEF, it read:
+
+=======  ==============  ===========================  ===============
+layer    global          least window                 greatest window
+=======  ==============  ===========================  ===============
+Metal2   41.94% (40.25)  29.48% at (2000, 2000) um     48.03%
+Metal3   48.77% (46.74)  30.60% at (2000, 2000) um     58.97%
+=======  ==============  ===========================  ===============
+
+(old GDS in brackets; the kit's bounds are 35% to 60% global and 25% to
+75% a window).
+
+The run was then resumed on the clean run's build folder with the checkout
+at commit af1b366: every stage before the GDS step kept its database, since
+no input of theirs changed (the flow's stamps compare content). ``make -j2
+signoff`` began at 04:22 UTC and made ``chip-gds`` again (18 min 4 s). The
+bank's sign-off ran again too, because the open-items list, one of its
+inputs, had gained the DRC row since the clean run. To keep the chip's
+sign-off from waiting for it, the ``make`` was stopped at 04:46 UTC, and
+the two sign-offs were started by hand at once, each by its make goal
+(``make chip-signoff -o build/model_bank/signoff.done -o
+build/noumea/final.gds``, the goal of the chip's sign-off step, and ``make
+bank-signoff``). CI ran on a clone of commit af1b366 beside them (15
+passed, 0 failed, 65 min).
+
+The bank's sign-off (04:46 to 06:35 UTC) ended::
+
+   SIGNOFF PASS model_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+with setup +1.064 ns and hold +0.226 ns, as in the clean run. The density
+deck of the chip's sign-off read Metal2 41.94% and Metal3 48.77% global,
+and gave no window below 25% or above 75% on any layer.
+
+The chip's sign-off (``build/signoff/noumea_full``, 04:46 to 08:12 UTC)
+ended::
+
+   SIGNOFF FAIL noumea (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
+
+The DRC ran 863 of the kit's rules and the density deck, took 11,452 s, and
+found 0 markers outside the black boxes on every deck (``drc_violations``
+0; the 1,020 Pad.fR markers where a bond pad meets its I/O cell are inside
+the kit's cells, as in every earlier run). M2Fil.h and M3Fil.h are met.
+The one failed item is ``pending/*``: "nothing fails under the pending row
+noumea:drc: remove the row". The row, which named the density miss, was
+still in the open-items list when the run began, and a row under which
+nothing fails fails the check. It is removed (the list is now empty), but
+the verdict needs another whole run of the chip's sign-off, about 3.5 h
+here, which did not fit before this record. Release 1.2's chip is
+therefore still not signed off.
+
+Every other item passed with the clean run's figures, since no database
+before the GDS changed: crossings 13 of 13; setup +0.330 ns at slow in func
+and bist, +0.044 ns in shift; hold +0.130 ns at fast; static IR drop
+``VDD`` 1.38%, ``VSS`` 1.22%. ``make report-excerpts`` rewrote
+``runs/noumea_reports_by_mode.rst`` from this run with no change, and the
+run wrote the same figures to ``runs/signoff.csv``.
+
+The own steps that read the GDS or the chip's sign-off were then run by hand
+on the same build folder (``make -k -j3 chip-check-clock-tree
+chip-check-straps flat-timing chip-correlate abstract-vs-flat
+chip-check-tm2-spacing chip-four-state``, 08:30 UTC), and ``make
+chip-scan-shift handoff handoff-test`` before them, while the DRC ran. A
+``make signoff`` count was not taken: its chip sign-off step would have run
+the whole sign-off again.
+
+- ``chip-check-clock-tree``: 0 failures; ``clk_core`` register skew
+  0.425 ns at slow, 0.265 ns at typical, 0.216 ns at fast (at most 0.500);
+  bank clock pins 2.544 to 2.685 ns at slow (spread 0.141 ns, at most
+  0.250).
+- ``flat-timing``: 0 failures; setup +0.346 ns at slow in func and bist
+  (bank 4's read data into ``u_update``, sign-off's endpoint), +0.044 ns in
+  shift (``res_clk``), hold +0.130 ns at fast.
+- ``abstract-vs-flat``: 0 failures. ``chip-check-straps``: 0 failures,
+  worst Metal1 0.363 mA/um against 1.0. ``chip-check-tm2-spacing``: 0
+  failures. ``chip-scan-shift``, ``handoff`` and ``handoff-test`` passed.
+- ``chip-correlate`` failed: 1,310 endpoints, 2 failures of +0.200 ns. It
+  had read, beside the six logs of its modes and corners, the shifted log
+  that its own test had written into the same folder after the clean run's
+  check (the make rule took every ``*_slow.log`` and ``*_fast.log``). The
+  rule now names the six logs (commit 448116a); run again so, it compared 1,072 endpoints
+  with 0 failures and a largest difference of 0.000 ns, and
+  ``chip-correlate-test`` still fails its shifted log.
+
+The clock-tree and flat-timing figures at slow and fast differ from those
+that the clean run's record gives for the same databases (0.438 ns skew at
+slow, 0.226 ns at fast; flat setup +0.860 ns in func and +0.204 ns in
+shift, hold +0.129 ns). The figures above are those of this run's logs; the
+cause of the difference was not read.

@@ -99,3 +99,5 @@ noumea,release_1_2_clean_run_a905f5c,route_global,0.206,,,0,,,a905f5c clean make
 noumea,release_1_2_clean_run_a905f5c,flat_timing,0.860,0.00,0.129,,,,a905f5c clean make -j2 signoff (own flat timing; shift setup +0.204 at slow)
 noumea,release_1_2_clean_run_a905f5c,signoff,0.044,0.00,0.130,0,,789817,a905f5c clean make -j2 signoff (SIGNOFF FAIL: drc M2Fil.h 23.539% and M3Fil.h 23.002% against 25%; 29 passed; func and bist setup +0.330 at slow)
 model_bank,release_1_2_clean_run_a905f5c,signoff,1.064,0.00,0.226,0,0,19387,a905f5c clean make -j2 signoff (SIGNOFF PASS 28; release run SIGNOFF PASS 29)
+noumea,release_1_2_resumed_run_af1b366,signoff,0.044,0.00,0.130,0,0,789817,af1b366 make -j2 signoff resumed from chip-gds with Metal2/Metal3 fill mend; chip sign-off by hand (SIGNOFF FAIL: drc only on stale pending row noumea:drc; 0 DRC markers; 29 passed; func and bist setup +0.330 at slow)
+model_bank,release_1_2_resumed_run_af1b366,signoff,1.064,0.00,0.226,0,0,19387,af1b366 bank sign-off by hand on the clean run's database (SIGNOFF PASS 28)
