@@ -368,6 +368,75 @@ mend_electrical $block $build $round
 # buffered and split the long weak nets that the upsizing could not mend.
 repair_design -slew_margin 10 -cap_margin 10
 
+# Buffer the weak drivers on the worst setup paths
+# Sizing cannot mend a gate that is already the kit's largest of its kind.
+# On the release 1.2 layout the bank read path into u_update crossed 800 um
+# of wire into a nand2_2, which drove 530 um to a nor3_2: 1.13 ns and
+# 0.79 ns, with 0.82 and 0.64 ns of output slew at slow. On every path to an
+# endpoint under 0.6 ns of setup slack (twice the repair's margin), a logic
+# gate whose output slew passes 0.4 ns at slow hands its net to a buffer
+# beside it (8x, 16x where the slew passes 0.8 ns), and a buffer or inverter
+# under 16x there takes its 16x size. Both func rounds look, each on its own
+# extracted routes.
+proc buffer_weak_drivers {block round} {
+  set seen [dict create]
+  set added 0
+  set upsized 0
+  set ends [find_timing_paths -path_delay max -slack_max 0.6 -group_path_count 1000 -endpoint_path_count 1]
+  set found {}
+  foreach path $ends {
+    lappend found [get_property $path slack] [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+  }
+  foreach {slack pins} $found {
+    foreach name $pins {
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![string match *dbITerm* $iterm] || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set master_name [$master getName]
+      set net [$iterm getNet]
+      if {[$master isBlock] || [$master isPad] || ![string match sg13g2_* $master_name] ||
+          [string match *_16 $master_name] || $net eq "NULL" || [$net getSigType] eq "CLOCK" ||
+          [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew <= 0.4} {
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master_name -> kind]} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
+        puts [format "eco: %s (%s, %.3f ns of slew, path slack %.3f ns) upsized to 16x" $name $master_name $slew $slack]
+        incr upsized
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|inv|dly|sdf|df|dl|tie|fill|antenna|decap|lgcp|slgcp)} $master_name]} {
+        continue
+      }
+      set buffer_master [expr {$slew > 0.8 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+      lassign [$iterm getAvgXY] ok x y
+      insert_net_buffer $block $net {} $buffer_master eco${round}_weak_$added [list $x $y]
+      puts [format "eco: %s (%s, %.3f ns of slew, path slack %.3f ns) drives its net through a new %s" \
+        $name $master_name $slew $slack $buffer_master]
+      incr added
+    }
+  }
+  puts "eco: [llength [dict keys $seen]] pins on [expr {[llength $found] / 2}] paths under 0.6 ns read, $added weak drivers buffered, $upsized buffers upsized"
+}
+if {$mode eq "func"} {
+  buffer_weak_drivers $block $round
+}
+
 # Repair setup by sizing and pin swaps
 # Buffer removal stays off, since it takes out hold delay cells.
 # The nets that a repair touches are timed on wire-load estimates until they
