@@ -358,7 +358,9 @@ Release 1.2
 Release 1.2 is release 1.1's die, with the same pins, pads and outline,
 and two changes in its logic: the drift tracker's recovery rule and six
 repairs at the pins. It is laid out anew by release 1.1's flow, and its
-views are written by ``make handoff`` as release 1.1's. It is not signed off yet: its last chip sign-off run found every DRC rule clean, and failed only because the open-items list still named the density miss that the GDS step's fill mend removed. Until a chip sign-off run passes, there are no release 1.2 views to take.
+views are written by ``make handoff`` as release 1.1's. It is not signed off yet: its current sources, whose
+ECO stage buffers weak drivers on the worst setup paths, give a layout that has had no whole sign-off run.
+Until a chip sign-off run passes, there are no release 1.2 views to take.
 
 The repairs change what a host of release 1.1 sees in these cases:
 
@@ -420,18 +422,27 @@ reset, and clears in the next.
 Open items
 ----------
 
-Release 1.2's database is that of the run of commit a905f5c (``make -j2
+Release 1.2's last whole run is that of commit a905f5c (``make -j2
 signoff`` from a clean checkout), resumed at commit af1b366 from the GDS
 step, whose Metal2 and Metal3 fill it mends (run record Release 1.2: new
 layout with the pin repairs, Clean run; Fill mend and resumed run). The
 chip's sign-off of the resumed run passed every DRC rule and every other
 item, and failed one: the open-items check, on the row that still named the
 density miss. The row is removed; a chip sign-off run without it has not
-been made, so release 1.2 is not signed off. What it leaves thin:
+been made. A clean run of commit c54993a on two other machines failed
+setup at slow in func and bist by -0.417 ns, on bank 4's read data into
+``u_update``, where this machine gives +0.330 ns for the same commit; the
+cause of the difference was not found. The ECO stage now buffers weak
+drivers on every path under 0.6 ns of setup slack (commit 4d1a4e9). That
+layout, run on this machine from the ECO stage, has passed sign-off's
+timing and layout checks listed in the run record (Release 1.2: new layout
+with the pin repairs, Weak drivers on the bank read path), but not a whole
+sign-off run, so release 1.2 is not signed off. What it leaves thin:
 
 - In shift, the ``res_clk`` output meets its port budget against the scan
-  clock by +0.044 ns at slow (release 1.1: +0.501 ns). In func and bist,
-  setup at slow is +0.330 ns, on bank 4's read data into ``u_update``.
+  clock by +0.029 ns at slow (release 1.1: +0.501 ns). In func and bist,
+  setup at slow is +0.593 ns, on bank 8's read data into ``u_update``.
+- Whether the other machines' runs now pass has not been shown.
 - The chip has no release run of release 1.2 (``signoff run --release``);
   the bank's passed.
 
@@ -465,14 +476,14 @@ report-excerpts`` wrote in that run.
      - 4,356.00 x 3,867.36 um (16.85 mm2), core 3,615.84 x 3,126.06 um
      -
    * - setup at slow, func and bist
-     - +0.330 ns (bank 4's read data into ``u_update``)
-     -
+     - +0.593 ns (bank 8's read data into ``u_update``; +0.330 ns before the weak-driver buffers)
+     - ``signoff run --only slack``, run of commit 4d1a4e9 from the ECO stage
    * - setup at slow, shift
-     - +0.044 ns (the ``res_clk`` output against the scan clock)
-     -
+     - +0.029 ns (the ``res_clk`` output against the scan clock; +0.044 ns before)
+     - the same
    * - hold
-     - +0.130 ns at fast, +0.237 ns at typical, +0.226 ns at slow, worst of every mode
-     -
+     - +0.129 ns at fast, +0.239 ns at typical, +0.227 ns at slow, worst of every mode
+     - the same
    * - slew and capacitance
      - every pin within Liberty's limits at every corner
      -

@@ -356,3 +356,100 @@ that the clean run's record gives for the same databases (0.438 ns skew at
 slow, 0.226 ns at fast; flat setup +0.860 ns in func and +0.204 ns in
 shift, hold +0.129 ns). The figures above are those of this run's logs; the
 cause of the difference was not read.
+
+Weak drivers on the bank read path
+----------------------------------
+
+A clean run of commit c54993a made on two other machines failed the
+chip's sign-off on two items outside the open-items list, with the same
+figure on both machines::
+
+   noumea:slack:setup/func/slow_1p08V_125C: -0.41731 ns (at least 0), u_core.u_bank4/bank_rdata[39] to u_core.u_update.above_threshold[2]$_DFFE_PN0P_/D; 4 of 10423 endpoints miss, by 1.434 ns in all
+
+and the same line for ``setup/bist``. Those runs' databases were not read
+here.
+
+On this machine the flow of commit c54993a was run again from an empty
+build folder (``make bank-abstract`` then ``make chip-final``, 23:05 to
+01:25 UTC, nothing else running): the scan chains (1,673, 1,434, 1,556 and
+1,555 flops), the global routes (setup +0.206 ns) and the final stage's
+worst path (+0.33 ns) were the clean run's again, and ``signoff run
+--only slack`` (signoff 1.6d) gave setup +0.33006 ns on the same path, with
+10,423 setup endpoints at slow in func, the count of the failing runs. The
+other machines' layout or views therefore differ from this machine's for
+the same commit; the cause was not found. Both failing items name the path
+that is the worst one here, so the flow was made to leave that path more
+margin whatever its layout.
+
+The path, timed on the final stage's slow extraction (``report_checks``
+with input pins):
+
+========================================  =========  =========  ==========
+stage                                     delay      slew out   load
+========================================  =========  =========  ==========
+bank 4 clock to ``bank_rdata[39]``        1.222 ns   0.071 ns   0.011 pF
+``buf_8`` at the bank pin, 816 um south   0.199 +    0.171 ns   0.337 pF
+to a ``nor4_2`` in the channel            0.249 ns   (0.502 at
+                                                     the far end)
+``nor4_2``                                0.348 ns   0.298 ns   0.012 pF
+``buf_8``, 800 um back north              0.311 +    0.223 ns   0.623 pF
+                                          0.721 ns   (1.391 at
+                                                     the far end)
+``nand2_2`` to a ``nor3_2`` 530 um east   1.132 ns   0.822 ns   0.133 pF
+``nor3_2``                                0.793 ns   0.642 ns   0.056 pF
+========================================  =========  =========  ==========
+
+``nand2_2`` and ``nor3_2`` are the kit's largest sizes of their kind, so
+the ECO's setup repair, which sizes and swaps pins only, could not mend
+them. Each func round of the ECO (``flow/noumea/eco.tcl``, commit 4d1a4e9)
+now reads the paths to endpoints under 0.6 ns of setup slack, twice the
+repair's 0.3 ns margin, before that repair: a logic gate on them whose
+output slew passes 0.4 ns at slow drives its net through a new buffer beside
+it (16x above 0.8 ns of slew, 8x below), and a buffer or inverter under 16x
+there takes its 16x size. Flops, latches and macros are left as they are.
+
+Run of commit 4d1a4e9 on the same build folder, from the ECO stage (the
+stages before it kept their databases, since their inputs did not change):
+
+- ECO round 1: 21 paths read, 6 drivers buffered, 8 buffers upsized. Round
+  2: 10 paths, 2 drivers buffered, the ``nand2_2`` (0.884 ns of slew) and
+  the ``nor3_2`` (0.575 ns) of the path above.
+- ``signoff run --only slack`` on the new final database
+  (``build/signoff/i40_slack2``): 60 of 60 items passed. Setup at slow in
+  func and bist +0.593 ns, now on bank 8's ``bank_rdata[49]`` into
+  ``u_update.above_threshold[3]``; ``above_threshold[2]`` now has
+  +0.652 ns, its worst path from bank 8, so bank 4's path there has at
+  least that. Shift: the
+  ``res_clk`` output +0.029 ns at slow (+0.044 ns before). Hold +0.129 ns at
+  fast. The worst func setup endpoints at slow: +0.593, +0.652 and
+  +0.690 ns (bank 8 into ``above_threshold[3]``, ``above_threshold[2]``
+  and ``above_sigma[3]``), then +0.807 ns in ``u_drift``.
+- The rest of the chip's sign-off on the new final database and GDS, in
+  runs of ``signoff run --only`` (``build/signoff/i40_layout``,
+  ``i40_goals`` and ``i40_levels``), each check passing: lock,
+  design, bench, size, placement, structure, crossings (13 of 13),
+  antenna, equiv, rtl, macros, grid, routing, parasitics, corners,
+  electrical (28 of 28), slack, constrained, clocks, exceptions, sdc,
+  power, ir, gatesim (24 of 24), record, goals and levels, the last after
+  the bank's sign-off of the same build folder (``make bank-signoff``:
+  SIGNOFF PASS, 28 passed, setup +1.064 ns, hold +0.226 ns). LVS
+  (``i40_lvs``, 03:04 to 03:57 UTC) passed 26 of its 27 items, the
+  chip's own comparison among them; the item ``inside/model_bank`` stopped
+  with "nothing shows that this macro is clean", because the LVS run began
+  before the bank's sign-off of this build folder had ended (03:22 UTC).
+  An LVS run after it was begun at 03:58 UTC (``i40_lvs2``) and has no
+  result in this record.
+  Figures: cell area 790,405 um2 (789,817 before), power 213.37 mW, static
+  IR drop 1.38% (16.5 mV), 46,092 timed endpoints.
+- Not run on this layout: the chip's DRC (begun at 03:28 UTC in
+  ``build/signoff/i40_drc``, about 3.2 h, no result in this record),
+  coverage and mutants (the sources are those of commit c54993a, whose CI
+  run passed them), a whole ``signoff run`` of the chip and so its verdict,
+  the release run, and the own checks but ``chip-check-scan`` (1,673,
+  1,434, 1,556 and 1,555 flops, 22 kept off by design) and
+  ``chip-scan-shift`` (passed), which were run by hand. The chip is not
+  signed off on this layout.
+- Whether the other machines' runs of commit 4d1a4e9 pass has not been
+  shown. The new step acts on the paths that each run's own extraction
+  finds under 0.6 ns, so it reaches their worst path too if it has the same
+  weak gates; how much it gains there is not known.

@@ -101,3 +101,5 @@ noumea,release_1_2_clean_run_a905f5c,signoff,0.044,0.00,0.130,0,,789817,a905f5c 
 model_bank,release_1_2_clean_run_a905f5c,signoff,1.064,0.00,0.226,0,0,19387,a905f5c clean make -j2 signoff (SIGNOFF PASS 28; release run SIGNOFF PASS 29)
 noumea,release_1_2_resumed_run_af1b366,signoff,0.044,0.00,0.130,0,0,789817,af1b366 make -j2 signoff resumed from chip-gds with Metal2/Metal3 fill mend; chip sign-off by hand (SIGNOFF FAIL: drc only on stale pending row noumea:drc; 0 DRC markers; 29 passed; func and bist setup +0.330 at slow)
 model_bank,release_1_2_resumed_run_af1b366,signoff,1.064,0.00,0.226,0,0,19387,af1b366 bank sign-off by hand on the clean run's database (SIGNOFF PASS 28)
+noumea,release_1_2_rerun_c54993a,final,0.044,0.000,0.130,,,,c54993a flow from an empty build folder on this machine (make bank-abstract then chip-final; global routes +0.206); signoff --only slack: func and bist setup +0.330 at slow as the release run (two other machines' clean run: -0.417)
+noumea,release_1_2_weak_drivers_4d1a4e9,final,0.029,0.000,0.129,,,,4d1a4e9 run from the ECO stage on the c54993a build; signoff --only slack (build/signoff/i40_slack2): func and bist setup +0.593 at slow; no whole sign-off run

@@ -20,9 +20,22 @@ stages again (plan, Clock tree; `runs/noumea_clock_structure.rst`).
 
 ## Status
 
+The chip's ECO stage buffers weak drivers on every path to an endpoint under 0.6 ns of setup slack (commit
+4d1a4e9; record `runs/noumea_release_1_2.rst`, Weak drivers on the bank read path). A clean run of commit c54993a
+on two other machines failed the chip's setup at slow in func and bist by -0.417 ns, from bank 4's read data into
+`u_update.above_threshold[2]`, a path of two gates that are the kit's largest of their kind, each driving a long
+wire. On this machine the same commit gives the release run's database again, with +0.330 ns on that path; why the
+other machines' layout differs was not found. The layout of commit 4d1a4e9 has had no whole sign-off run. Run from
+the ECO stage on this machine, it gives setup +0.593 ns at slow in func and bist, +0.029 ns in shift (`res_clk`
+output) and hold +0.129 ns at fast (`signoff run --only slack`). In runs of `signoff run --only` it passed every
+check of the chip's sign-off but drc, coverage and mutants, which were not run on it, and lvs, whose item for the
+bank inside the chip stopped because that run began before the bank's sign-off had ended (26 of 27 items passed);
+the record lists them. Release 1.2 is not signed off, and the figures below that name commit
+a905f5c or af1b366 are those of the database before this change.
+
 Release 1.2 adds the drift tracker's recovery rule (review row R29; plan, Release 1.2) and six repairs of faults seen
 at the pins (plan, Repairs at the pins) to release 1.1, and is synthesized and laid out anew by release 1.1's flow.
-Its database comes from `make -j2 signoff` in a fresh clone of commit a905f5c with an empty build folder (record
+Its last database with a whole chip sign-off run came from `make -j2 signoff` in a fresh clone of commit a905f5c with an empty build folder (record
 `runs/noumea_release_1_2.rst`, Clean run). That run's chip DRC failed two fill density rules (M2Fil.h and M3Fil.h,
 Metal2 23.539% and Metal3 23.002% in one 800 x 800 um window, at least 25%): the GDS step's Metal2 and Metal3 fill
 did not fit between the routed wires. Commit af1b366 adds 1 um strips along and across each layer's routing direction
@@ -110,8 +123,8 @@ run has not yet given in a form read here keep release 1.1's (`make signoff` fro
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, chip | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 5% OCV, every mode | setup +0.330 ns at slow in func and bist (bank 4's read data into `u_update`; release 1.1: +0.273 ns), +0.044 ns in shift (`res_clk` output against the scan clock; release 1.1: +0.501 ns) | release 1.2, a905f5c |
-| hold, chip | met at slow, typical and fast in every mode | +0.130 ns at fast, +0.237 ns at typical, +0.226 ns at slow | release 1.2, a905f5c |
+| core clock, chip | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 5% OCV, every mode | setup +0.593 ns at slow in func and bist (bank 8's read data into `u_update`), +0.029 ns in shift (`res_clk` output against the scan clock); database before the weak-driver buffers: +0.330 and +0.044 ns here, -0.417 ns in func and bist on two other machines' clean run of c54993a; release 1.1: +0.273 and +0.501 ns | `signoff run --only slack` on the run from the ECO stage, 4d1a4e9 (record, Weak drivers on the bank read path) |
+| hold, chip | met at slow, typical and fast in every mode | +0.129 ns at fast, +0.239 ns at typical, +0.227 ns at slow (before the weak-driver buffers: +0.130, +0.237, +0.226 ns) | `signoff run --only slack` on the run from the ECO stage, 4d1a4e9 |
 | core clock and hold, bank | as the chip | setup +1.064 ns at slow, hold +0.226 ns, every mode | release 1.2, a905f5c |
 | flat timing (own check) | met in every mode and corner | setup +0.346 ns at slow in func and bist, +0.044 ns in shift, hold +0.130 ns at fast (the clean run's record: +0.860, +0.204 and +0.129 ns on the same databases, cause of the difference not read) | flat-timing by hand after the resumed run, release 1.2, af1b366 |
 | flow timing against sign-off | within 0.1 ns | 0.000 ns on 1,072 endpoints, every mode, slow and fast | chip-correlate by hand after the resumed run, release 1.2, 448116a |
