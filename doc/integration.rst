@@ -358,9 +358,9 @@ Release 1.2
 Release 1.2 is release 1.1's die, with the same pins, pads and outline,
 and two changes in its logic: the drift tracker's recovery rule and six
 repairs at the pins. It is laid out anew by release 1.1's flow, and its
-views are written by ``make handoff`` as release 1.1's. It is not signed off yet: its current sources, whose
-ECO stage buffers weak drivers on the worst setup paths, give a layout that has had no whole sign-off run.
-Until a chip sign-off run passes, there are no release 1.2 views to take.
+views are written by ``make handoff`` as release 1.1's. It has passed
+sign-off at both levels (commit 4d1a4e9), but has had no release run of the
+chip yet (see Open items).
 
 The repairs change what a host of release 1.1 sees in these cases:
 
@@ -422,29 +422,24 @@ reset, and clears in the next.
 Open items
 ----------
 
-Release 1.2's last whole run is that of commit a905f5c (``make -j2
-signoff`` from a clean checkout), resumed at commit af1b366 from the GDS
-step, whose Metal2 and Metal3 fill it mends (run record Release 1.2: new
-layout with the pin repairs, Clean run; Fill mend and resumed run). The
-chip's sign-off of the resumed run passed every DRC rule and every other
-item, and failed one: the open-items check, on the row that still named the
-density miss. The row is removed; a chip sign-off run without it has not
-been made. A clean run of commit c54993a on two other machines failed
-setup at slow in func and bist by -0.417 ns, on bank 4's read data into
-``u_update``, where this machine gives +0.330 ns for the same commit; the
-cause of the difference was not found. The ECO stage now buffers weak
-drivers on every path under 0.6 ns of setup slack (commit 4d1a4e9). That
-layout, run on this machine from the ECO stage, has passed sign-off's
-timing and layout checks listed in the run record (Release 1.2: new layout
-with the pin repairs, Weak drivers on the bank read path), but not a whole
-sign-off run, so release 1.2 is not signed off. What it leaves thin:
+Release 1.2 (commit 4d1a4e9) has passed sign-off at both levels on this
+machine (``make signoff``: the chip SIGNOFF PASS, 30 passed; the bank
+SIGNOFF PASS, 28 passed; 47 own steps passed; run record Release 1.2: new
+layout with the pin repairs, Whole sign-off of commit 4d1a4e9). What it
+leaves open or thin:
 
-- In shift, the ``res_clk`` output meets its port budget against the scan
-  clock by +0.029 ns at slow (release 1.1: +0.501 ns). In func and bist,
-  setup at slow is +0.593 ns, on bank 8's read data into ``u_update``.
-- Whether the other machines' runs now pass has not been shown.
 - The chip has no release run of release 1.2 (``signoff run --release``);
   the bank's passed.
+- The same commit builds another layout on a machine whose processor lacks
+  AVX2 and FMA, since glibc's maths functions then take their baseline
+  variants. A trial of that layout on this machine (run record, Trial: the
+  maths of another machine) gave commit c54993a's -0.417 ns setup miss on
+  bank 4's read data exactly as two other machines' clean runs had, and at
+  commit 4d1a4e9 setup +0.641 ns and hold +0.101 ns at fast; it has had no
+  DRC run and no whole sign-off run. The flow does not pin the maths
+  variants.
+- In shift, the ``res_clk`` output meets its port budget against the scan
+  clock by +0.029 ns at slow (release 1.1: +0.501 ns), in both layouts.
 
 These points have not been shown by any run:
 
@@ -460,8 +455,8 @@ These points have not been shown by any run:
 Measured figures
 ----------------
 
-Unless a row names another run, the figures come from release 1.2's run of
-both levels (``make signoff`` from a clean checkout of commit a905f5c).
+Unless a row names another run, the figures come from release 1.2's whole
+sign-off run of both levels (``make signoff`` at commit 4d1a4e9).
 Timing by mode and corner, the port budgets and the IR drop of both levels
 are listed in full in the run record Sign-off excerpts, which ``make
 report-excerpts`` wrote in that run.
@@ -476,14 +471,14 @@ report-excerpts`` wrote in that run.
      - 4,356.00 x 3,867.36 um (16.85 mm2), core 3,615.84 x 3,126.06 um
      -
    * - setup at slow, func and bist
-     - +0.593 ns (bank 8's read data into ``u_update``; +0.330 ns before the weak-driver buffers)
-     - ``signoff run --only slack``, run of commit 4d1a4e9 from the ECO stage
+     - +0.593 ns (bank 8's read data into ``u_update``)
+     -
    * - setup at slow, shift
-     - +0.029 ns (the ``res_clk`` output against the scan clock; +0.044 ns before)
-     - the same
+     - +0.029 ns (the ``res_clk`` output against the scan clock)
+     -
    * - hold
      - +0.129 ns at fast, +0.239 ns at typical, +0.227 ns at slow, worst of every mode
-     - the same
+     -
    * - slew and capacitance
      - every pin within Liberty's limits at every corner
      -
@@ -494,8 +489,8 @@ report-excerpts`` wrote in that run.
      - ``VDD`` 0.015%, ``VSS`` 0.014% in func, ``VDD`` 0.032%, ``VSS`` 0.020% in the memory test
      - release 1.1, bank signoff_full, ``make bank-ir`` (the same bank layout)
    * - power at typical, bench workload
-     - 209.6 mW estimated, with the banks counted at 16 mW each
-     - release 1.1
+     - 213.4 mW estimated, with the banks counted at 16 mW each
+     -
    * - memory test
      - 20,518 cycles, all twelve macros pass
      - bench, in the bank's sign-off
@@ -504,6 +499,6 @@ report-excerpts`` wrote in that run.
        simulation
      - ``make chip-scan-shift``
    * - flat timing
-     - setup +0.346 ns at slow in func and bist, +0.044 ns in shift, hold
-       +0.130 ns at fast
+     - setup +0.608 ns at slow in func and bist, +0.029 ns in shift, hold
+       +0.129 ns at fast
      - ``make flat-timing``

@@ -441,15 +441,106 @@ stages before it kept their databases, since their inputs did not change):
   result in this record.
   Figures: cell area 790,405 um2 (789,817 before), power 213.37 mW, static
   IR drop 1.38% (16.5 mV), 46,092 timed endpoints.
-- Not run on this layout: the chip's DRC (begun at 03:28 UTC in
-  ``build/signoff/i40_drc``, about 3.2 h, no result in this record),
-  coverage and mutants (the sources are those of commit c54993a, whose CI
-  run passed them), a whole ``signoff run`` of the chip and so its verdict,
-  the release run, and the own checks but ``chip-check-scan`` (1,673,
-  1,434, 1,556 and 1,555 flops, 22 kept off by design) and
-  ``chip-scan-shift`` (passed), which were run by hand. The chip is not
-  signed off on this layout.
-- Whether the other machines' runs of commit 4d1a4e9 pass has not been
-  shown. The new step acts on the paths that each run's own extraction
-  finds under 0.6 ns, so it reaches their worst path too if it has the same
-  weak gates; how much it gains there is not known.
+- The DRC run begun at 03:28 UTC (``build/signoff/i40_drc``) and the LVS
+  run begun at 03:58 UTC (``i40_lvs2``) were stopped unfinished; the whole
+  sign-off run below takes their place.
+
+Whole sign-off of commit 4d1a4e9
+--------------------------------
+
+``make signoff`` was run in a checkout of commit 8e51d97 (which changes
+only records after 4d1a4e9) on the same build folder, 05:37 to about
+10:00 UTC on 1 January 2027, with only the trials below beside it. Every
+flow step found its inputs unchanged and kept its database, so the layout
+is that of the run from the ECO stage above; the chip's sign-off
+(``signoff run signoff/noumea.toml -j 8 --record``, signoff 1.6d,
+``build/signoff/noumea_full``) ran whole, in 211 minutes, and ended::
+
+   SIGNOFF PASS noumea: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+- Timing, worst of each mode: setup at slow +0.5926 ns in func and bist
+  (bank 8's ``bank_rdata`` into ``u_update.above_threshold[3]``), +0.0290
+  ns in shift (the ``res_clk`` output against the scan clock); hold
+  +0.1288 ns at fast, +0.2386 ns at typical, +0.2266 ns at slow.
+- DRC 3 of 3 items (12,673 s into the run), LVS 26 of 26, electrical 28 of
+  28, crossings 13 of 13, gatesim 24 of 24, coverage 3 of 3, mutants 2 of
+  2.
+- Figures written to ``runs/signoff.csv`` by the run: cell area 790,405
+  um2, power 213.37 mW, wire length 5.144 m, 46,092 timed endpoints.
+- The bank's sign-off of the same build folder had passed before
+  (SIGNOFF PASS, 28 passed); ``make signoff`` found it current.
+- Own steps of ``make signoff``: ``signoff: 47 passed, 0 failed``. Clock
+  tree: ``clk_core`` register skew 0.422 ns at slow (at most 0.500), bank
+  clock pins within 0.139 ns; 0.263 and 0.092 ns at typical, 0.215 and
+  0.099 ns at fast. Flat timing: setup +0.608 ns at slow in func and bist,
+  +0.029 ns in shift, hold +0.129 ns at fast. Flow timing against
+  sign-off: 0 of 1,072 endpoints over 0.1 ns. Scan chains 1,673, 1,434,
+  1,556 and 1,555 flops, shifted on the final netlist. Utilization 52.9%.
+  The step ``report-excerpts`` rewrote ``runs/noumea_reports_by_mode.rst``
+  and ``pinout`` rewrote ``doc/pinout.rst`` from this run.
+
+No release run (``signoff run --release``) of the chip was made.
+
+Trial: the maths of another machine
+-----------------------------------
+
+glibc chooses among variants of its maths functions (``exp``, ``log``,
+``pow`` and the rest) by the processor's features, and the variants may
+round the last bit differently. This machine's processor has AVX2, FMA and
+AVX-512, so glibc picks its FMA variants here where it has them. A trial
+ran the chip's OpenROAD stages with those three features masked
+(``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-AVX512F``, by
+``flow/noumea/trials/baseline_isa_openroad.sh``), as on a machine or a
+virtual processor that lacks them. It started from commit 4d1a4e9's
+synthesis netlist and this machine's bank views, in a build folder of its
+own (``build/noumea_isa``, ``make chip-final``, about 05:50 to 08:18 UTC
+on cores 8 to 14, 8 threads as the flow pins).
+
+- The first difference is in detailed placement: 16,590 cells mirrored
+  where this machine's run mirrors 16,591 (HPWL 3,507,718.6 um against
+  3,507,719.9). The placement logs differ in no other line. The scan
+  chains came out with this machine's lengths (1,673, 1,434, 1,556 and
+  1,555 flops); the routed databases differ.
+- Global routing ended with setup +0.17 ns on the flow's estimate (+0.21 ns
+  here). The first ECO round began at -0.57 ns (-0.49 ns here), with bank
+  4's path through ``_43113_`` (``nor4_2``), ``_43114_`` (``nand2_2``) and
+  ``_43115_`` (``nor3_2``) at -0.400 ns.
+- Commit c54993a's ECO stage, run on the trial's routed database
+  (``build/noumea_isa_old``, then ``signoff run --only slack`` in
+  ``build/signoff/isa_old_slack``), gave::
+
+     fail setup/func/slow_1p08V_125C: -0.41731 ns (at least 0), u_core.u_bank4/bank_rdata[39] to u_core.u_update.above_threshold[2]$_DFFE_PN0P_/D; 4 of 10423 endpoints miss, by 1.434 ns in all
+
+  and the same line for ``setup/bist``: the two other machines' failing
+  items, figure for figure. This is read as their runs having taken the
+  baseline maths variants; their processors' features were not seen. The
+  same commit thus builds at least two layouts on x86-64 machines, one
+  where glibc picks the FMA variants and one where it picks the baseline
+  ones.
+- Commit 4d1a4e9's ECO stage on the trial's layout: round 1 read 24 paths
+  under 0.6 ns, buffered 9 weak drivers (the three gates above among them)
+  and upsized 9 buffers; round 2 read 9 paths and changed none.
+  ``signoff run --only slack`` (``build/signoff/isa_slack``): 60 of 60
+  items passed; setup at slow +0.6413 ns in func and bist (bank 8 into
+  ``above_threshold[3]``; the report's next paths: +0.6974 ns from bank 8
+  into ``above_sigma[2]``, +0.7122 ns in ``u_clutter``, +0.7303 ns from
+  bank 8 into ``above_threshold[2]``), +0.0292 ns in shift (``res_clk``
+  output); hold +0.1011 ns at fast, +0.1710 ns at typical, +0.2244 ns at
+  slow.
+- The trial's layout at commit 4d1a4e9, after ``make chip-gds``, in a run
+  of ``signoff run --only`` with every check but drc, coverage and mutants
+  (``build/signoff/isa_most``, 09:18 to 10:21 UTC): 27 checks passed, each
+  whole: lock, design, bench, size, structure, placement, equiv, antenna,
+  grid, crossings (13 of 13), parasitics, electrical (28 of 28), slack (60
+  of 60), corners, macros, routing, exceptions, constrained, clocks, sdc,
+  power, gatesim (24 of 24), ir, rtl, lvs (26 of 26), levels and goals.
+  Figures: cell area 790,810 um2, power 213.41 mW, wire length 5.181 m,
+  46,081 timed endpoints.
+- Not run on the trial's layout: drc, coverage, mutants (the last two read
+  the sources, which are those of the whole run above), a whole sign-off
+  run, and the own checks.
+
+The flow does not pin the maths variants, so which of the two layouts a
+machine builds depends on its processor. Holding every machine to the
+baseline variants would give one layout everywhere; it was not done here,
+since the baseline layout has had no whole sign-off run.

@@ -1,7 +1,7 @@
 Sign-off excerpts of noumea_full and model_bank_full
 ====================================================
 
-Chip run ``build/signoff/noumea_full`` (FAIL), bank run ``build/signoff/model_bank_full`` (PASS), bank memory-test IR from ``build/model_bank/logs/ir.log``. Made by ``make report-excerpts``.
+Chip run ``build/signoff/noumea_full`` (PASS), bank run ``build/signoff/model_bank_full`` (PASS), bank memory-test IR from ``build/model_bank/logs/ir.log``. Made by ``make report-excerpts``.
 
 Timing
 ------
@@ -13,24 +13,24 @@ the worst path in the tool's report.
 =====  =======  =====  ========  ========  =======  ===========================================  ==============================================
 mode   corner   check  WNS (ns)  TNS (ns)  failing  start                                        end
 =====  =======  =====  ========  ========  =======  ===========================================  ==============================================
-func   slow     setup  0.330     0.000     0        u_core.u_bank4                               u_core.u_update.above_threshold[2]$_DFFE_PN0P_
-func   slow     hold   0.416     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
+func   slow     setup  0.593     0.000     0        u_core.u_bank8                               u_core.u_update.above_threshold[3]$_DFFE_PN0P_
+func   slow     hold   0.418     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
 func   typical  setup  2.662     0.000     0        scan_lockup_4                                u_core.u_bank8
-func   typical  hold   0.237     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
-func   fast     setup  3.519     0.000     0        scan_lockup_4                                u_core.u_bank8
-func   fast     hold   0.130     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
-bist   slow     setup  0.330     0.000     0        u_core.u_bank4                               u_core.u_update.above_threshold[2]$_DFFE_PN0P_
-bist   slow     hold   0.416     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
+func   typical  hold   0.239     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
+func   fast     setup  3.520     0.000     0        scan_lockup_4                                u_core.u_bank8
+func   fast     hold   0.129     0.000     0        u_core.u_region.read_address[11]$_DFF_PN0_   u_core.u_region.u_tile0.u_macro
+bist   slow     setup  0.593     0.000     0        u_core.u_bank8                               u_core.u_update.above_threshold[3]$_DFFE_PN0P_
+bist   slow     hold   0.418     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
 bist   typical  setup  2.662     0.000     0        scan_lockup_4                                u_core.u_bank8
-bist   typical  hold   0.237     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
-bist   fast     setup  3.519     0.000     0        scan_lockup_4                                u_core.u_bank8
-bist   fast     hold   0.130     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
-shift  slow     setup  0.044     0.000     0        u_core.u_clocks.res_clk_out$_DFF_NN0_        res_clk
-shift  slow     hold   0.226     0.000     0        host_data[0]                                 u_core.u_host.nibble_count[1]$_DFFE_PN0P_
-shift  typical  setup  3.659     0.000     0        u_core.u_clocks.res_clk_out$_DFF_NN0_        res_clk
-shift  typical  hold   0.237     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
-shift  fast     setup  5.579     0.000     0        u_core.u_clocks.res_clk_out$_DFF_NN0_        res_clk
-shift  fast     hold   0.130     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
+bist   typical  hold   0.239     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
+bist   fast     setup  3.520     0.000     0        scan_lockup_4                                u_core.u_bank8
+bist   fast     hold   0.129     0.000     0        u_core.u_region.read_address[11]$_DFF_PN0_   u_core.u_region.u_tile0.u_macro
+shift  slow     setup  0.029     0.000     0        u_core.u_clocks.res_clk_out$_DFF_NN0_        res_clk
+shift  slow     hold   0.227     0.000     0        host_data[0]                                 u_core.u_host.nibble_count[1]$_DFFE_PN0P_
+shift  typical  setup  3.650     0.000     0        u_core.u_clocks.res_clk_out$_DFF_NN0_        res_clk
+shift  typical  hold   0.239     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
+shift  fast     setup  5.575     0.000     0        u_core.u_clocks.res_clk_out$_DFF_NN0_        res_clk
+shift  fast     hold   0.131     0.000     0        u_core.u_update.slot_pixels[74]$_DFFE_PN0P_  u_core.u_drift.event_corrected[13]$_DFFE_PN0P_
 =====  =======  =====  ========  ========  =======  ===========================================  ==============================================
 
 Port budgets
@@ -42,15 +42,15 @@ link, from sign-off's timing tables.
 =====  ======  =====  =====================================  ===================================  ==================================
 mode   link    ports  budget                                 setup slack, slow / typ / fast (ns)  hold slack, slow / typ / fast (ns)
 =====  ======  =====  =====================================  ===================================  ==================================
-func   sensor  18     input 1.0 to 7.5 ns on clk_pix         3.329 / 5.654 / 6.897                1.589 / 1.287 / 1.153
-func   host    5      input 2.0 to 18.0 ns on clk_host       18.698 / 19.781 / 20.409             1.229 / 1.438 / 1.574
-func   result  9      output -2.0 to 10.0 ns on clk_res_pin  5.302 / 5.727 / 5.887                2.747 / 2.833 / 2.967
-bist   sensor  18     input 1.0 to 7.5 ns on clk_pix         3.329 / 5.654 / 6.897                1.589 / 1.287 / 1.153
-bist   host    5      input 2.0 to 18.0 ns on clk_host       18.698 / 19.781 / 20.409             1.229 / 1.438 / 1.574
-bist   result  9      output -2.0 to 10.0 ns on clk_res_pin  5.302 / 5.727 / 5.887                2.747 / 2.833 / 2.967
-shift  sensor  19     input 2.0 to 18.0 ns on clk_scan       17.904 / 19.602 / 20.505             0.664 / 1.054 / 1.296
-shift  host    6      input 2.0 to 18.0 ns on clk_scan       19.605 / 20.326 / 20.762             0.226 / 0.835 / 1.183
-shift  result  10     output -2.0 to 10.0 ns on clk_scan     0.044 / 3.659 / 5.579                4.806 / 2.054 / 0.708
+func   sensor  18     input 1.0 to 7.5 ns on clk_pix         3.307 / 5.642 / 6.890                1.597 / 1.291 / 1.156
+func   host    5      input 2.0 to 18.0 ns on clk_host       18.697 / 19.780 / 20.409             1.230 / 1.439 / 1.574
+func   result  9      output -2.0 to 10.0 ns on clk_res_pin  5.316 / 5.735 / 5.892                2.731 / 2.824 / 2.962
+bist   sensor  18     input 1.0 to 7.5 ns on clk_pix         3.307 / 5.642 / 6.890                1.597 / 1.291 / 1.156
+bist   host    5      input 2.0 to 18.0 ns on clk_host       18.697 / 19.780 / 20.409             1.230 / 1.439 / 1.574
+bist   result  9      output -2.0 to 10.0 ns on clk_res_pin  5.316 / 5.735 / 5.892                2.731 / 2.824 / 2.962
+shift  sensor  19     input 2.0 to 18.0 ns on clk_scan       17.888 / 19.594 / 20.500             0.665 / 1.055 / 1.297
+shift  host    6      input 2.0 to 18.0 ns on clk_scan       19.605 / 20.326 / 20.762             0.227 / 0.835 / 1.184
+shift  result  10     output -2.0 to 10.0 ns on clk_scan     0.029 / 3.650 / 5.575                4.806 / 2.054 / 0.708
 =====  ======  =====  =====================================  ===================================  ==================================
 
 Static IR drop

@@ -103,3 +103,6 @@ noumea,release_1_2_resumed_run_af1b366,signoff,0.044,0.00,0.130,0,0,789817,af1b3
 model_bank,release_1_2_resumed_run_af1b366,signoff,1.064,0.00,0.226,0,0,19387,af1b366 bank sign-off by hand on the clean run's database (SIGNOFF PASS 28)
 noumea,release_1_2_rerun_c54993a,final,0.044,0.000,0.130,,,,c54993a flow from an empty build folder on this machine (make bank-abstract then chip-final; global routes +0.206); signoff --only slack: func and bist setup +0.330 at slow as the release run (two other machines' clean run: -0.417)
 noumea,release_1_2_weak_drivers_4d1a4e9,final,0.029,0.000,0.129,,,,4d1a4e9 run from the ECO stage on the c54993a build; signoff --only slack (build/signoff/i40_slack2): func and bist setup +0.593 at slow; no whole sign-off run
+noumea,release_1_2_whole_signoff_4d1a4e9,signoff,0.029,0.00,0.129,0,0,790405,4d1a4e9 make signoff on the c54993a build folder with the ECO stage run again at 4d1a4e9 (SIGNOFF PASS 30; own steps 47 passed 0 failed; func and bist setup +0.593 at slow)
+noumea,trial_baseline_isa_c54993a_eco,final,-0.417,-1.434,0.131,,,,c54993a ECO stage on the routed database built with AVX2/FMA/AVX-512 masked (build/noumea_isa_old); signoff --only slack: func and bist setup -0.41731 at slow on bank 4 into above_threshold[2] as the two other machines
+noumea,trial_baseline_isa_4d1a4e9,final,0.029,0.000,0.101,,,,4d1a4e9 flow from placement with AVX2/FMA/AVX-512 masked (build/noumea_isa); signoff --only slack: func and bist setup +0.641 at slow; no DRC run

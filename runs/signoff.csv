@@ -17,19 +17,19 @@ model_bank,wire_length_um,34051.7
 noumea,bench_bist_cycles,20518
 noumea,bench_frame_end_cycles,438
 noumea,bench_pixels_per_kcycle,1000
-noumea,cell_area_um2,789817
+noumea,cell_area_um2,790405
 noumea,core_area_um2,1.13033e+07
 noumea,die_area_um2,1.68462e+07
 noumea,excepted_endpoints,7691
 noumea,exceptions,11
-noumea,hold_slack_ns,0.13007
+noumea,hold_slack_ns,0.128785
 noumea,max_delays_ns,11.111
 noumea,period_ns,11.111
-noumea,power_mw,213.358
-noumea,setup_slack_ns,0.043965
+noumea,power_mw,213.366
+noumea,setup_slack_ns,0.029004
 noumea,synth_cells,38157
 noumea,timed_endpoints,46092
-noumea,wire_length_um,5.14425e+06
+noumea,wire_length_um,5.14412e+06
 noumea_eco,bench_bist_cycles,20524
 noumea_eco,bench_frame_end_cycles,438
 noumea_eco,bench_pixels_per_kcycle,1000

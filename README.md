@@ -8,8 +8,8 @@ byte link. The chip has a 72-pad ring, scan and memory BIST.
 
 ![Noumea-TBE routed: ten model banks in three rows with 60 um corridors between the bank columns, the tile macros in the south-east slot, the keep-out in the north-east corner, seal ring and pads](runs/noumea_layout.png)
 
-The picture is the routed chip of release 1.2 (the resumed run of commit af1b366, record
-`runs/noumea_release_1_2.rst`, Fill mend and resumed run), drawn by `make chip-picture` from that run's final GDS, which
+The picture is the routed chip of release 1.2 (commit 4d1a4e9, record `runs/noumea_release_1_2.rst`, Whole sign-off
+of commit 4d1a4e9), drawn by `flow/noumea/picture.py`, the command of `make chip-picture`, from that run's final GDS, which
 carries no seal ring labels (`runs/noumea_gds.rst`, Seal ring labels).
 
 ![Clock structure of release 1.2: the trunk from the clk pad up the spine to a hub in channel A, lines to the roots of channels A, B and C and to the BIST gate, a feed line and buffer at each bank's clock pin, the subtrees in grey](runs/noumea_clock_structure.png)
@@ -20,62 +20,44 @@ stages again (plan, Clock tree; `runs/noumea_clock_structure.rst`).
 
 ## Status
 
-The chip's ECO stage buffers weak drivers on every path to an endpoint under 0.6 ns of setup slack (commit
-4d1a4e9; record `runs/noumea_release_1_2.rst`, Weak drivers on the bank read path). A clean run of commit c54993a
-on two other machines failed the chip's setup at slow in func and bist by -0.417 ns, from bank 4's read data into
-`u_update.above_threshold[2]`, a path of two gates that are the kit's largest of their kind, each driving a long
-wire. On this machine the same commit gives the release run's database again, with +0.330 ns on that path; why the
-other machines' layout differs was not found. The layout of commit 4d1a4e9 has had no whole sign-off run. Run from
-the ECO stage on this machine, it gives setup +0.593 ns at slow in func and bist, +0.029 ns in shift (`res_clk`
-output) and hold +0.129 ns at fast (`signoff run --only slack`). In runs of `signoff run --only` it passed every
-check of the chip's sign-off but drc, coverage and mutants, which were not run on it, and lvs, whose item for the
-bank inside the chip stopped because that run began before the bank's sign-off had ended (26 of 27 items passed);
-the record lists them. Release 1.2 is not signed off, and the figures below that name commit
-a905f5c or af1b366 are those of the database before this change.
-
 Release 1.2 adds the drift tracker's recovery rule (review row R29; plan, Release 1.2) and six repairs of faults seen
 at the pins (plan, Repairs at the pins) to release 1.1, and is synthesized and laid out anew by release 1.1's flow.
-Its last database with a whole chip sign-off run came from `make -j2 signoff` in a fresh clone of commit a905f5c with an empty build folder (record
-`runs/noumea_release_1_2.rst`, Clean run). That run's chip DRC failed two fill density rules (M2Fil.h and M3Fil.h,
-Metal2 23.539% and Metal3 23.002% in one 800 x 800 um window, at least 25%): the GDS step's Metal2 and Metal3 fill
-did not fit between the routed wires. Commit af1b366 adds 1 um strips along and across each layer's routing direction
-and takes halo and inset to the kit's 0.42 um spacings plus 5 nm, on those two layers only. The run was resumed on
-the same build folder at that commit: the GDS step ran again, and the two levels' sign-offs were started by hand by
-their make goals, side by side (record, Fill mend and resumed run).
 
-The chip's sign-off in that run ended:
+Release 1.2 (commit 4d1a4e9, whose ECO stage buffers weak drivers on every path under 0.6 ns of setup slack) has
+passed sign-off at both levels on this machine, with no release run yet. `make signoff` ran on a build folder whose
+databases were current for that commit (c54993a's flow run from an empty build folder, then the ECO stage and its
+successors run again at 4d1a4e9), so no flow step ran again; it ran both levels' sign-offs and every own step (record
+`runs/noumea_release_1_2.rst`, Whole sign-off of commit 4d1a4e9). It ended:
 
-    SIGNOFF FAIL noumea (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS noumea: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Every DRC rule and the density deck passed (0 markers; Metal2 41.94% and Metal3 48.77% global, no window under 25%).
-The one failed item is the open-items check inside `drc`: the row `noumea:drc` that named the density miss was still
-in `signoff/pending` when the run began, and a row under which nothing fails fails. The row is removed and
-`signoff/pending` is empty, but SIGNOFF PASS needs another whole run of the chip's sign-off (about 3.5 h), which has
-not been made. Release 1.2 is therefore not yet signed off.
+and `make signoff` ended `signoff: 47 passed, 0 failed`. The bank's sign-off of the same build folder had passed before
+(SIGNOFF PASS, 28 passed) and was found current.
 
-- Bank: SIGNOFF PASS, 28 passed (resumed run); the clean run's release run of the same layout (`signoff run --release`)
-  SIGNOFF PASS, 29 passed. Setup +1.064 ns and hold +0.226 ns, as in release 1.1.
-- Chip sign-off: setup +0.330 ns at slow in func and bist (bank 4's read data into `u_update`), +0.044 ns in shift
-  (the `res_clk` output against the scan clock); hold +0.130 ns at fast; crossings 13 of 13; the same figures as the
-  clean run, whose databases before the GDS the resumed run kept.
-- Own steps: the clean run's `make signoff` ended `signoff: 46 passed, 1 failed. Failed: chip-signoff`. After the
-  resumed run's sign-offs, the steps that read the GDS or the chip's sign-off were run by hand (record, Fill mend and
-  resumed run), all passing but `chip-correlate`, which failed on a log left by its own test in its folder; named log
-  by log (commit 448116a) it passed. Figures: clock tree (`clk_core` register skew 0.425 ns at slow, at most
-  0.500; bank clock pins within 0.141 ns), flat timing (setup +0.346 ns at slow in func, +0.044 ns in shift, hold
-  +0.130 ns at fast), scan chains (1,673, 1,434, 1,556 and 1,555 flops, shifted on the final netlist), floorplan
-  (utilization 52.9%). The clean run's records give other clock-tree and flat-timing figures at slow and fast (0.438
-  ns skew; flat setup +0.860 and +0.204 ns) for the same databases; the cause has not been read.
+The same commit builds another layout on a machine whose processor lacks AVX2 and FMA, because glibc then takes
+other variants of its maths functions, and OpenROAD's detailed placement mirrors one cell fewer (record, Trial: the
+maths of another machine). A clean run of commit c54993a on two other machines had failed setup at slow in func and
+bist by -0.417 ns (bank 4's read data into `u_update.above_threshold[2]`, 4 of 10,423 endpoints); this machine's flow
+with those features masked gives that figure exactly at c54993a. At 4d1a4e9 that layout meets setup by +0.641 ns in
+func and bist and +0.029 ns in shift, and hold by +0.101 ns at fast. In runs of `signoff run --only` it passed 27
+checks of the chip's sign-off, LVS among them; drc, coverage and mutants were not run on it, nor a whole sign-off.
+The flow does not pin the maths variants.
+
+- Bank: SIGNOFF PASS, 28 passed. Setup +1.064 ns and hold +0.226 ns, as in release 1.1.
+- Chip: setup +0.593 ns at slow in func and bist (bank 8's read data into `u_update.above_threshold[3]`), +0.029 ns
+  in shift (the `res_clk` output against the scan clock); hold +0.129 ns at fast. DRC 3 of 3 items, LVS 26 of 26,
+  crossings 13 of 13, gatesim 24 of 24.
+- Own steps: clock tree (`clk_core` register skew 0.422 ns at slow, at most 0.500; bank clock pins within 0.139 ns),
+  flat timing (setup +0.608 ns at slow in func and bist, +0.029 ns in shift, hold +0.129 ns at fast), flow timing
+  against sign-off (0 of 1,072 endpoints over 0.1 ns), scan chains (1,673, 1,434, 1,556 and 1,555 flops, shifted on
+  the final netlist), floorplan (utilization 52.9%).
+- Thinnest figure: the `res_clk` output in shift, +0.029 ns at slow (release 1.1: +0.501 ns).
 
 The repairs have a testbench check each, which fails on the sources before them (commit e87b09d: 4 of 12 runs fail,
 each on its new check) and passes after them (12 of 12). The end-of-frame repair first lost the entry of a one-sample
 `pix_fval` pulse; its mend (commit 4b05313) has a check of its own that fails on the sources of commit 821237a. The
 bench's twelve runs take 75 s together in the chip's sign-off, over the 40 s that sign-off aims at (a note, not a
 failure).
-
-An earlier run of the same sources (begun at commit cf9b0f6 and resumed at 821237a after two clock-tree stage mends)
-failed the chip's `crossings` on a lockup latch that the clock-tree stage had moved from the host clock to a core
-clock leaf, and on a reset entry that took nothing; both are mended in commit a905f5c (record, Stops on the way).
 
 Release 1.2 was first built as an ECO on release 1.1's routed database. The ECO's patches, stage and sign-off
 configuration (`eco/`, `flow/noumea_eco/`, `signoff/noumea_eco.toml`) stay in the tree, outside `make signoff` and
@@ -94,7 +76,7 @@ Release 1.1 (commit 8a65215) stays signed off at both levels with every own step
 | 1.0 | c928610 | sensor-hold rerun, `make -j2 signoff` from a clean checkout (`runs/noumea_sensor_hold_run.rst`) | SIGNOFF PASS, 28 passed (release run 29, closure rerun, same bank layout) | SIGNOFF PASS, 30 passed (release run 31) | 42 passed, 1 failed (chip-check-clock-tree) | first database that passes sign-off at both levels: revised floorplan with row 3 facing channel C, read paths repaired on extracted routes, sensor capture registers at the west end of channel A |
 | 1.1 | 8a65215 | `make -j2 signoff` from a clean checkout, alone (`runs/noumea_release_1_1.rst`) | SIGNOFF PASS, 28 passed (release run 29) | SIGNOFF PASS, 30 passed (release run 31) | 43 passed, 0 failed | the clock structure laid from the floorplan in the clock-tree stage (plan, Clock tree), the host receiver in channel A by the plan, no seal ring labels in the GDS; the bank's layout is release 1.0's |
 | 1.2 ECO (withdrawn, not released) | 0fea6d4 (stage of 213000e) | `make -j2 signoff` from a clean checkout, alone (`runs/noumea_eco_release_1_2.rst`, Clean run of commit 0fea6d4) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed; ECO level `noumea_eco` SIGNOFF PASS, 31 passed | 63 passed, 1 failed (eco-flat-timing, -0.073 ns at slow) | drift tracker's recovery rule as an ECO on release 1.1's routed database: 5,563 cells added, 1,708 removed, 9 resized, 0 moved; no release run yet |
-| 1.2 (not released) | af1b366 (database of a905f5c) | `make -j2 signoff` from a clean checkout of a905f5c, resumed at af1b366 from the GDS step, the two sign-offs by hand (`runs/noumea_release_1_2.rst`, Clean run; Fill mend and resumed run) | SIGNOFF PASS, 28 passed (clean run's release run SIGNOFF PASS, 29 passed) | SIGNOFF FAIL, 29 passed, failed: drc, only on the stale pending row `noumea:drc` (every rule clean; the row is removed, the run not yet repeated) | clean run 46 passed, 1 failed (chip-signoff); after the resumed run, the steps that read the GDS or the chip's sign-off run by hand: all passed but chip-correlate, which read its own test's log and passed with its logs named (448116a) | recovery rule, six pin repairs and the one-sample `pix_fval` mend in the sources, laid out anew by release 1.1's flow; Metal2 and Metal3 fill mended at af1b366; the ECO's scripts run at a97eba2; no chip release run |
+| 1.2 (signed off, not released) | 4d1a4e9 (c54993a's flow from an empty build folder, the ECO stage and its successors run again at 4d1a4e9) | `make signoff` on the build folder of c54993a's run from an empty folder, with the ECO stage run again at 4d1a4e9 (`runs/noumea_release_1_2.rst`, Whole sign-off of commit 4d1a4e9) | SIGNOFF PASS, 28 passed (release run of a905f5c's identical bank: SIGNOFF PASS, 29 passed) | SIGNOFF PASS, 30 passed | 47 passed, 0 failed | recovery rule, six pin repairs and the one-sample `pix_fval` mend in the sources, laid out anew by release 1.1's flow; Metal2 and Metal3 fill mended at af1b366; weak-driver buffers in the ECO stage at 4d1a4e9; no chip release run |
 
 Release 1.0 stays buildable from its commit. The run of commit 1ec2966 (`runs/noumea_release.rst`) was named release
 1.0 in earlier records, but its chip sign-off failed (bank 8's timing, nine slew pins, three clock pins and one
@@ -114,38 +96,37 @@ release 1.1), after three placements in channel B failed (plan, Host receiver; r
 
 ## Targets and measured results
 
-Figures named "release 1.2" are from the run of release 1.2: `make -j2 signoff` from a clean checkout of commit
-a905f5c, resumed at commit af1b366 from the GDS step (`runs/noumea_release_1_2.rst`, Clean run; Fill mend and resumed
-run). The chip's figures are from its sign-off reports (`noumea`), the bank's from its own (`model_bank`), the rest
-from the own check or bench run named; where both runs gave a figure, it is the same. Rows whose figures release 1.2's
-run has not yet given in a form read here keep release 1.1's (`make signoff` from a clean checkout of commit 8a65215,
-`runs/noumea_release_1_1.rst`), and say so.
+Figures named "release 1.2" are from the whole sign-off run of commit 4d1a4e9 on this machine: `make signoff` on a
+build folder whose databases were current for that commit (`runs/noumea_release_1_2.rst`, Whole sign-off of commit
+4d1a4e9). The chip's figures are from its sign-off reports (`noumea`), the bank's from its own (`model_bank`), the
+rest from the own check or bench run named. Rows whose figures that run has not given in a form read here keep an
+earlier run's, and name it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, chip | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 5% OCV, every mode | setup +0.593 ns at slow in func and bist (bank 8's read data into `u_update`), +0.029 ns in shift (`res_clk` output against the scan clock); database before the weak-driver buffers: +0.330 and +0.044 ns here, -0.417 ns in func and bist on two other machines' clean run of c54993a; release 1.1: +0.273 and +0.501 ns | `signoff run --only slack` on the run from the ECO stage, 4d1a4e9 (record, Weak drivers on the bank read path) |
-| hold, chip | met at slow, typical and fast in every mode | +0.129 ns at fast, +0.239 ns at typical, +0.227 ns at slow (before the weak-driver buffers: +0.130, +0.237, +0.226 ns) | `signoff run --only slack` on the run from the ECO stage, 4d1a4e9 |
-| core clock and hold, bank | as the chip | setup +1.064 ns at slow, hold +0.226 ns, every mode | release 1.2, a905f5c |
-| flat timing (own check) | met in every mode and corner | setup +0.346 ns at slow in func and bist, +0.044 ns in shift, hold +0.130 ns at fast (the clean run's record: +0.860, +0.204 and +0.129 ns on the same databases, cause of the difference not read) | flat-timing by hand after the resumed run, release 1.2, af1b366 |
-| flow timing against sign-off | within 0.1 ns | 0.000 ns on 1,072 endpoints, every mode, slow and fast | chip-correlate by hand after the resumed run, release 1.2, 448116a |
-| block views against flat timing (own check) | within 0.010 ns | 0 failures | abstract-vs-flat, release 1.2, a905f5c |
-| slew, capacitance, fanout | Liberty's limits at every corner | met at both levels (`electrical` 28 of 28 at the chip) | release 1.2, a905f5c |
+| core clock, chip | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 5% OCV, every mode | setup +0.593 ns at slow in func and bist (bank 8's read data into `u_update`), +0.029 ns in shift (`res_clk` output against the scan clock); release 1.1: +0.273 and +0.501 ns. The layout that a processor without AVX2 and FMA builds: +0.641 and +0.029 ns (trial, `signoff run --only slack`) | release 1.2, 4d1a4e9 |
+| hold, chip | met at slow, typical and fast in every mode | +0.129 ns at fast, +0.239 ns at typical, +0.227 ns at slow; the trial layout without AVX2 and FMA: +0.101 ns at fast | release 1.2, 4d1a4e9 |
+| core clock and hold, bank | as the chip | setup +1.064 ns at slow, hold +0.226 ns, every mode | release 1.2, 4d1a4e9 |
+| flat timing (own check) | met in every mode and corner | setup +0.608 ns at slow in func and bist, +0.029 ns in shift, hold +0.129 ns at fast | flat-timing, release 1.2, 4d1a4e9 |
+| flow timing against sign-off | within 0.1 ns | 0 of 1,072 endpoints over 0.1 ns, every mode, slow and fast | chip-correlate, release 1.2, 4d1a4e9 |
+| block views against flat timing (own check) | within 0.010 ns | 0 failures | abstract-vs-flat, release 1.2, 4d1a4e9 |
+| slew, capacitance, fanout | Liberty's limits at every corner | met at both levels (`electrical` 28 of 28 at the chip) | release 1.2, 4d1a4e9 |
 | clock-pin slew | at most 150 ps at typical | release 1.1: chip 103.6 ps worst of 4,367 pins; bank 31.8 ps | release 1.1, 8a65215 |
-| clock skew (plan) | 0.5 ns registers, 0.25 ns banks | 0.425 and 0.141 ns at slow, 0.265 and 0.093 at typical, 0.216 and 0.100 at fast, func and bist (the clean run's record: 0.438 and 0.135 at slow, 0.226 and 0.129 at fast; release 1.1: 0.370 and 0.103 ns at slow) | chip-check-clock-tree by hand after the resumed run, release 1.2, af1b366 |
-| pixels per 1000 waiting cycles | at least 1000 | 1000 | bench workload, release 1.2, a905f5c |
-| frame-end work | at most 2,000 cycles | 438 | bench workload, release 1.2, a905f5c |
-| memory test | at most 25,000 cycles | 20,518 | bench, bank sign-off of release 1.2, a905f5c |
-| scan chains | four, at most 1,700 flops each, whole after layout | 1,673, 1,434, 1,556 and 1,555 flops, traced, and shifted on the final netlists; 22 flops off the chains by design | chip-check-scan and chip-scan-shift, release 1.2, a905f5c |
-| utilization | 52% +- 1 (own check) | 52.9% placed | chip-check-floorplan, release 1.2, a905f5c |
-| die | 16.6 to 16.9 mm2, aspect at most 1.2 | 4,356.00 x 3,867.36 um, 16.85 mm2, aspect 1.126 | release 1.2, a905f5c |
-| static IR drop, chip | 2.0% per rail, func and memory test | VDD 1.38% (16.5 mV), VSS 1.22% (14.7 mV), every bank at its memory-test 16 mW | release 1.2, a905f5c |
+| clock skew (plan) | 0.5 ns registers, 0.25 ns banks | 0.422 and 0.139 ns at slow, 0.263 and 0.092 at typical, 0.215 and 0.099 at fast, func and bist (release 1.1: 0.370 and 0.103 ns at slow) | chip-check-clock-tree, release 1.2, 4d1a4e9 |
+| pixels per 1000 waiting cycles | at least 1000 | 1000 | bench workload, release 1.2, 4d1a4e9 |
+| frame-end work | at most 2,000 cycles | 438 | bench workload, release 1.2, 4d1a4e9 |
+| memory test | at most 25,000 cycles | 20,518 | bench, bank sign-off of release 1.2, 4d1a4e9 |
+| scan chains | four, at most 1,700 flops each, whole after layout | 1,673, 1,434, 1,556 and 1,555 flops, traced, and shifted on the final netlists; 22 flops off the chains by design | chip-check-scan and chip-scan-shift, release 1.2, 4d1a4e9 |
+| utilization | 52% +- 1 (own check) | 52.9% placed | chip-check-floorplan, release 1.2, 4d1a4e9 |
+| die | 16.6 to 16.9 mm2, aspect at most 1.2 | 4,356.00 x 3,867.36 um, 16.85 mm2, aspect 1.126 | release 1.2, 4d1a4e9 |
+| static IR drop, chip | 2.0% per rail, func and memory test | VDD 1.38%, VSS 1.22%, every bank at its memory-test 16 mW | release 1.2, 4d1a4e9 |
 | static IR drop, bank | 1.0% per rail | VDD 0.015%, VSS 0.014% | release 1.1, 8a65215 (same bank layout) |
-| strap current (own check) | technology LEF's DC limits | met; worst Metal1 0.363 mA/um against 1.0 | chip-check-straps, release 1.2, a905f5c |
-| DRC and LVS | clean | LVS clean at both levels; DRC clean at the bank; chip DRC 0 markers on every deck, Metal2 and Metal3 fill density met (least 800 um window 29.48% and 30.60% by an own scratch measurement; the deck's item passed), the run's `drc` check failed only on the stale pending row | release 1.2, af1b366 |
-| netlist simulation | every bench run on the synthesized and final netlists | 24 of 24 items at the chip | release 1.2, a905f5c |
-| coverage | 90% of lines and branches | passed at both levels (`coverage` 3 of 3); release 1.1: chip 99.3% and 98.5%, bank 100% and 100% | release 1.2, a905f5c |
-| mutants | 85% all, 70% control | passed at both levels (`mutants` 2 of 2), the same five control survivors at the chip as release 1.1 (argued in `runs/mutants_survivors.rst`) | release 1.2, a905f5c |
-| cell area, power | (reported) | chip 789,817 um2 (release 1.1: 674,654), 213.4 mW at typical on the bench workload with the banks at 16 mW each | release 1.2, a905f5c |
+| strap current (own check) | technology LEF's DC limits | met; worst Metal1 0.363 mA/um against 1.0 | chip-check-straps, release 1.2, 4d1a4e9 |
+| DRC and LVS | clean | clean at both levels (chip: `drc` 3 of 3, `lvs` 26 of 26) | release 1.2, 4d1a4e9 |
+| netlist simulation | every bench run on the synthesized and final netlists | 24 of 24 items at the chip | release 1.2, 4d1a4e9 |
+| coverage | 90% of lines and branches | passed at both levels (`coverage` 3 of 3); release 1.1: chip 99.3% and 98.5%, bank 100% and 100% | release 1.2, 4d1a4e9 |
+| mutants | 85% all, 70% control | passed at both levels (`mutants` 2 of 2); the five control survivors of release 1.1 are argued in `runs/mutants_survivors.rst` | release 1.2, 4d1a4e9 |
+| cell area, power | (reported) | chip 790,405 um2 (release 1.1: 674,654), 213.4 mW at typical on the bench workload with the banks at 16 mW each | release 1.2, 4d1a4e9 |
 
 ## Hand-off
 
